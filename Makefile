@@ -28,7 +28,7 @@ export BUILD_DIR  := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 export CELL_LIB_SLOW SRAM_LIB_SLOW LEF_FILES LIB_FILES RC_FILE RTL_FILES RTL_INCLUDES
 
-.PHONY: all synth floorplan global-place place groute check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad clean FORCE
+.PHONY: all synth floorplan global-place place groute route finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad clean FORCE
 all: groute
 
 $(LOGS) $(REPORTS) $(SIGS):
@@ -48,8 +48,13 @@ PLACE_INPUTS        = $(BUILD)/global_place.odb flow/place.tcl flow/open.tcl flo
                       $(RC_FILE)
 GROUTE_INPUTS       = $(BUILD)/place.odb flow/groute.tcl flow/layout_picture.py flow/open.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
-CTS_INPUTS          = $(BUILD)/place.odb flow/cts.tcl flow/cts_settings.tcl flow/open.tcl flow/settings.tcl \
+CTS_INPUTS          = $(BUILD)/scan.odb flow/cts.tcl flow/cts_settings.tcl flow/open.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
+ROUTE_INPUTS        = $(BUILD)/cts.odb flow/route.tcl flow/route_settings.tcl flow/open.tcl flow/settings.tcl \
+                      $(SDC_FUNC) $(RC_FILE)
+FINISH_INPUTS       = $(BUILD)/route.odb flow/finish.tcl flow/open.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
+                      $(FILL_RULES) $(RCX_RULES)
+GDS_INPUTS          = $(BUILD)/final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) $(LEF_FILES)
 SCAN_INPUTS         = $(BUILD)/place.odb flow/scan_stitch.py flow/open.tcl flow/settings.py flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
 
@@ -69,8 +74,17 @@ $(SIGS)/place.sig: $(BUILD)/global_place.odb FORCE | $(SIGS)
 $(SIGS)/groute.sig: $(BUILD)/place.odb FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(GROUTE_INPUTS)
 
-$(SIGS)/cts.sig: $(BUILD)/place.odb FORCE | $(SIGS)
+$(SIGS)/cts.sig: $(BUILD)/scan.odb FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(CTS_INPUTS)
+
+$(SIGS)/route.sig: $(BUILD)/cts.odb FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(ROUTE_INPUTS)
+
+$(SIGS)/finish.sig: $(BUILD)/route.odb FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(FINISH_INPUTS)
+
+$(SIGS)/gds.sig: $(BUILD)/final.def FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(GDS_INPUTS)
 
 $(SIGS)/scan.sig: $(BUILD)/place.odb FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(SCAN_INPUTS)
@@ -107,8 +121,31 @@ $(BUILD)/groute.odb: $(SIGS)/groute.sig | $(LOGS) $(REPORTS)
 
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(SIGS)/cts.sig | $(LOGS) $(REPORTS)
-	INPUT=$(BUILD)/place.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	INPUT=$(BUILD)/scan.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	cat $(REPORTS)/cts_timing.txt
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(SIGS)/route.sig | $(LOGS) $(REPORTS)
+	INPUT=$(BUILD)/cts.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+	cat $(REPORTS)/route_global.txt $(REPORTS)/route_summary.txt
+
+# Metal fill, final database, netlist, DEF and SPEF, and routed timing
+finish: $(BUILD)/final.odb
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(SIGS)/finish.sig | $(LOGS) $(REPORTS)
+	INPUT=$(BUILD)/route.odb OUTPUT=$(BUILD)/final.odb SDC=$(SDC_FUNC) FILL_RULES=$(FILL_RULES) RCX_RULES=$(RCX_RULES) \
+	    $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+	cat $(REPORTS)/final_timing.txt
+
+# Layout stream of the final DEF with the kit's cell and SRAM layouts.
+# The layer properties name the LEF files relative to the DEF's folder.
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(SIGS)/gds.sig | $(LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(BUILD)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD) --map-files $(LAYER_MAP)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	if grep -i "warning\|error" $(LOGS)/gds.log; then echo "layout stream reported the lines above"; exit 1; fi
 
 # Scan chains stitched by placement on a copy of the placed database
 scan: $(BUILD)/scan.odb
@@ -132,8 +169,14 @@ scan-shift-bad: $(BUILD)/scan.v | $(LOGS)
 	    > $(LOGS)/scan_shift_bad.log 2>&1; then echo "scan_shift.py passed a cut chain"; exit 1; fi
 	grep "^FAIL scan_shift: chain" $(LOGS)/scan_shift_bad.log
 
-clock-report: $(BUILD)/cts.odb | $(LOGS) $(REPORTS)
-	INPUT=$< SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+# Latency and skew on the routed database with its extracted parasitics
+clock-report: $(BUILD)/final.odb | $(LOGS) $(REPORTS)
+	INPUT=$< SPEF=$(BUILD)/final.spef SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(LOGS)/clock_report.log
+
+# The same on the database after the tree, with placement estimates
+clock-report-cts: $(BUILD)/cts.odb | $(LOGS) $(REPORTS)
+	INPUT=$< SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_cts.log
 
 # The report must reject a limit that is not a plain number.
 clock-report-bad: $(BUILD)/cts.odb | $(LOGS) $(REPORTS)
@@ -176,6 +219,17 @@ reset-check-bad: $(BUILD)/synth.v
 	    > $(RESET_DIR)/bad/check.log 2>&1; then \
 	    cat $(RESET_DIR)/bad/check.log; echo "reset_four_state.py passed a beam_valid flip-flop without reset"; exit 1; fi
 	grep "^reset_four_state: FAIL unknown control: beam_valid;" $(RESET_DIR)/bad/check.log
+
+# IR-drop feed points where the chip's TopMetal2 straps cross the pins
+power-sources: $(BUILD)/floorplan.odb
+	openroad -python -exit -no_init flow/power_sources.py $< signoff/$(DESIGN).sources.toml
+
+# The generator must reject a database without TopMetal1 straps.
+power-sources-bad: $(BUILD)/floorplan.odb | $(LOGS)
+	openroad -python -exit -no_init tests/cases/power_sources/drop_straps.py $< $(BUILD)/no_straps.odb
+	if openroad -python -exit -no_init flow/power_sources.py $(BUILD)/no_straps.odb $(BUILD)/no_straps.sources.toml \
+	    > $(LOGS)/power_sources_bad.log 2>&1; then echo "power_sources.py passed a database without straps"; exit 1; fi
+	grep "has no TopMetal1 straps" $(LOGS)/power_sources_bad.log
 
 # Idle against full-load standard-cell power on the placed database
 power-idle:

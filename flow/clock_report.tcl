@@ -2,7 +2,8 @@
 # clock_report.tcl    insertion delay and skew of the built tree
 # ------------------------------------------------------------------
 # Latencies are taken from the clock pin through the built tree, with
-# placement parasitics, at the corner of the Liberty files loaded.
+# extracted parasitics where SPEF names them and placement estimates
+# otherwise, at the corner of the Liberty files loaded.
 if {![file isfile $::env(INPUT)]} {
     error "no database at $::env(INPUT)"
 }
@@ -22,7 +23,17 @@ foreach name {insertion_limit_ns macro_early_ns macro_tap_tolerance_ns} {
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    if {![file isfile $::env(SPEF)]} {
+        error "no parasitics at $::env(SPEF)"
+    }
+    read_spef $::env(SPEF)
+    set parasitics extracted
+} else {
+    set_wire_rc -clock -layer $clock_estimate_layer
+    estimate_parasitics -placement
+    set parasitics placement
+}
 set reports $::env(REPORT_DIR)
 
 # ------------------------------------------------------------------
@@ -70,8 +81,8 @@ foreach clock [lsort -unique $clocks] {
     set first  [lindex $flops 0]
     set last   [lindex $flops end]
     set mean   [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-    set line [format "clock_latency clock=%s sinks=flops count=%d min_ns=%.3f mean_ns=%.3f max_ns=%.3f skew_ns=%.3f" \
-        $clock [llength $flops] $first $mean $last [expr {$last - $first}]]
+    set line [format "clock_latency clock=%s parasitics=%s sinks=flops count=%d min_ns=%.3f mean_ns=%.3f max_ns=%.3f skew_ns=%.3f" \
+        $clock $parasitics [llength $flops] $first $mean $last [expr {$last - $first}]]
     puts $line
     puts $channel $line
     puts $channel "  earliest [dict get $names $clock,flops,$first]"

@@ -4,6 +4,10 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/cts_settings.tcl
 set reports $::env(REPORT_DIR)
+
+# Clock nets are routed on Metal4 and Metal5, which have a quarter of
+# the resistance of the platform's mean clock wire.
+set_wire_rc -clock -layer $clock_estimate_layer
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 
@@ -69,19 +73,18 @@ detailed_placement
 # ------------------------------------------------------------------
 # Macro clock pins off the tree
 # ------------------------------------------------------------------
-# The SRAM clocks are tapped from the tree after it is built, about
-# half a nanosecond ahead of the flip-flops, to cover the macros' hold
-# time. The tree builder would balance them with the flip-flops.
+# The SRAM clocks leave the tree builder, which would balance them with
+# the flip-flops. Each gets a branch of its own after the tree, so that
+# it arrives ahead of the flip-flops to cover the macros' input hold.
 set macro_domains {}
 foreach macro $macros {
     set term [$macro findITerm $macro_clock_pin]
     set net  [$term getNet]
+    set domain ungated
     foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} { dict set macro_domains [$macro getName] [$driver getInst] }
+        if {[$driver isOutputSignal]} { set domain [[$driver getInst] getName] }
     }
-    if {![dict exists $macro_domains [$macro getName]]} {
-        dict set macro_domains [$macro getName] ungated
-    }
+    dict lappend macro_domains $domain $term
     $term disconnect
 }
 
@@ -128,6 +131,7 @@ foreach term [$root_net getITerms] {
 }
 set free_net [[$free_buffer findITerm X] getNet]
 puts "trunk root [$root_buffer getName], ungated branch [$free_buffer getName]"
+
 detailed_placement
 
 # ------------------------------------------------------------------
@@ -184,101 +188,170 @@ foreach name $wide_gates {
     }
     move_clock_pin $term [[$parent findITerm GCLK] getNet]
 }
+
+# ------------------------------------------------------------------
+# Macro branches
+# ------------------------------------------------------------------
+# Each SRAM gets a chain of repeaters from its domain's root, up the
+# central gap and along its row, ending beside its clock pin. Every
+# chain has the same number of stages, so the macros arrive together.
+set macro_master [[ord::get_db] findMaster $macro_branch_buffer]
+set domain_roots [dict create ungated $free_net]
+set longest 0.0
+dict for {domain terms} $macro_domains {
+    if {$domain ne "ungated"} {
+        dict set domain_roots $domain [[[$block findInst $domain] findITerm GCLK] getNet]
+    }
+    foreach term $terms {
+        set macro [$term getInst]
+        set pin   [$term getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set tap_y [expr {$pin_y < $middle ? [[$macro getBBox] yMax] + 2 * $dbu : [[$macro getBBox] yMin] - 6 * $dbu}]
+        set length [expr {(abs($tap_y - $root_y) + abs($pin_x - $root_x)) / double($dbu)}]
+        set longest [expr {max($longest, $length)}]
+        dict set macro_paths $term [list $pin_x $tap_y]
+    }
+}
+set stages [expr {max(1, int(ceil($longest / $macro_repeater_um)))}]
+set macro_branches {}
+puts [format "macro chains of %d stages, longest %.0f um" $stages $longest]
+
+dict for {domain terms} $macro_domains {
+    set label  [regsub -all {[^A-Za-z0-9]+} [string map {.u_cell ""} $domain] _]
+    set root   [odb::dbInst_create $block $macro_master clk_macro_$label]
+    set branch [odb::dbNet_create $block clk_macro_${label}_net]
+    $branch setSigType CLOCK
+    foreach term [[dict get $domain_roots $domain] getITerms] {
+        if {[$term isOutputSignal]} { lassign [[$term getInst] getLocation] driver_x driver_y }
+    }
+    $root setLocation $driver_x [expr {$driver_y - 8 * $dbu}]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [dict get $domain_roots $domain]
+    [$root findITerm X] connect $branch
+    dict set macro_branches $domain [list $root $terms]
+    foreach term $terms {
+        lassign [dict get $macro_paths $term] pin_x tap_y
+        set name  clk_tap_[regsub -all {[^A-Za-z0-9]+} [[$term getInst] getName] _]
+        set rise  [expr {abs($tap_y - $root_y)}]
+        set total [expr {$rise + abs($pin_x - $root_x)}]
+        set net   $branch
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set along [expr {$total * $stage / $stages}]
+            if {$along <= $rise} {
+                set x $root_x
+                set y [expr {$root_y + ($tap_y > $root_y ? $along : -$along)}]
+            } else {
+                set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
+                set y $tap_y
+            }
+            set repeater [odb::dbInst_create $block $macro_master ${name}_$stage]
+            $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $net
+            set net [odb::dbNet_create $block ${name}_${stage}_net]
+            $net setSigType CLOCK
+            [$repeater findITerm X] connect $net
+        }
+        $term connect $net
+    }
+}
+
+# A root gate's single-strength output cannot drive the wires to the
+# tree roots that hang on it, so a strong buffer beside it takes them.
+foreach gate $root_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $trunk_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4}]] \
+        -buffer_name root_drive -net_name root_drive
+}
+
+# The tree builder can leave a small branch's root driving every leaf
+# cluster, over the library's fanout limit. The sinks of such a net are
+# split by position under new buffers.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend sinks $term }
+    }
+    if {[llength $sinks] <= $clock_fanout_limit} continue
+    set groups [expr {int(ceil(double([llength $sinks]) / $clock_fanout_limit))}]
+    if {$groups > $clock_fanout_limit} { error "clock net [$net getName] has [llength $sinks] sinks" }
+    set ordered {}
+    foreach term $sinks {
+        lassign [[$term getInst] getLocation] x y
+        lappend ordered [list $x $y [$term getName]]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set group [lrange $ordered $first [expr {$first + $size - 1}]]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            lassign $entry x y name
+            lappend pins [get_pins $name]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_buffer -location $location \
+            -buffer_name clksplit_$split -net_name clksplit_$split
+        incr split
+    }
+}
+puts "clock nets split for fanout: $split new buffers"
 detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# Macro taps
+# Macro branches
 # ------------------------------------------------------------------
-set flop_mean [mean_clock_arrival clk]
-set target    [expr {$flop_mean - $macro_early_ns}]
-puts [format "flip-flop mean latency %.3f ns, macro target %.3f ns" $flop_mean $target]
-
-# Clock buffers below a domain root, with the mean latency at their output
-proc tree_drivers {net} {
-    set found {}
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm X]
-        set vertex [lindex [[get_pins [$output getName]] vertices] 0]
-        set times  [::clock_arrival::at_vertex $vertex rise 1]
-        if {[dict size $times]} {
-            set latency [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
-            lappend found [list $inst $latency]
-        }
-        if {[$output getNet] ne "NULL"} { lappend found {*}[tree_drivers [$output getNet]] }
-    }
-    return $found
-}
-
 proc pin_latency {pin} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
     return [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
 }
 
-set tap_master [[ord::get_db] findMaster $macro_tap_buffer]
-foreach macro $macros {
-    set domain [dict get $macro_domains [$macro getName]]
-    if {$domain eq "ungated"} {
-        set top [list $free_buffer X]
-    } else {
-        set top [list $domain GCLK]
+proc domain_latency {terms} {
+    set sum 0.0
+    foreach term $terms {
+        set sum [expr {$sum + [pin_latency [[$term getInst] getName]/[[$term getMTerm] getName]]}]
     }
-    lassign $top top_inst top_pin
-    set top_net [[$top_inst findITerm $top_pin] getNet]
-    set pin_box [[$macro findITerm $macro_clock_pin] getBBox]
-    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    return [expr {$sum / [llength $terms]}]
+}
 
-    # Tap buffer beside the pin, in the nearest free row
-    set tap [odb::dbInst_create $block $tap_master clk_tap_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]]
-    set tap_y [expr {$pin_y < $middle ? [[$macro getBBox] yMax] + 2 * $dbu : [[$macro getBBox] yMin] - 6 * $dbu}]
-    $tap setLocation $pin_x $tap_y
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block clk_tap_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]]
-    [$tap findITerm X] connect $tap_net
-    [$macro findITerm $macro_clock_pin] connect $tap_net
-
-    # Try the drivers whose latency lies nearest the target, after the
-    # tap buffer and the wire, and keep the best
-    set ranked {}
-    set top_latency [pin_latency [$top_inst getName]/$top_pin]
-    foreach entry [concat [list [list $top_inst $top_latency]] [tree_drivers $top_net]] {
-        lassign $entry driver latency
-        set out [expr {$driver eq $top_inst ? $top_pin : "X"}]
-        set net [[$driver findITerm $out] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
-        lassign [$driver getLocation] x y
-        set wire_um [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set guess [expr {$latency + 0.15 + 0.0004 * $wire_um}]
-        lappend ranked [list [expr {abs($guess - $target)}] $driver $out]
-    }
-    set best {}
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
-        lassign $entry guess driver out
-        set input [$tap findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [[$driver findITerm $out] getNet]
+# A domain whose macros arrive too early gets one more buffer at the
+# head of its branch at a time, measured again after each.
+set flop_mean [mean_clock_arrival clk]
+puts [format "flip-flop mean latency %.3f ns, macro target %.3f ns" $flop_mean [expr {$flop_mean - $macro_early_ns}]]
+dict for {domain branch} $macro_branches {
+    lassign $branch root terms
+    set label [$root getName]
+    lassign [$root getLocation] x y
+    for {set pad 0} {$pad < $macro_pad_limit} {incr pad} {
+        set early [expr {$flop_mean - [domain_latency $terms]}]
+        if {$early <= $macro_early_ns + $macro_tap_tolerance_ns / 2} break
+        insert_buffer -net [[[$root findITerm X] getNet] getName] -buffer_cell $macro_branch_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4 * ($pad + 1)}]] \
+            -buffer_name ${label}_pad -net_name ${label}_pad
         estimate_parasitics -placement
-        set latency [pin_latency [$macro getName]/$macro_clock_pin]
-        if {$best eq "" || abs($latency - $target) < abs([lindex $best 0] - $target)} {
-            set best [list $latency $driver $out]
-        }
-        if {abs($latency - $target) <= $macro_tap_tolerance_ns} break
     }
-    lassign $best latency driver out
-    set input [$tap findITerm A]
-    $input disconnect
-    $input connect [[$driver findITerm $out] getNet]
-    puts [format "macro tap %s from %s at %.3f ns" [$macro getName] [$driver getName] $latency]
+    puts [format "macro branch %s: %d pad buffers, %.3f ns early" $label $pad [expr {$flop_mean - [domain_latency $terms]}]]
 }
 detailed_placement
 estimate_parasitics -placement
+
+foreach macro $macros {
+    set latency [pin_latency [$macro getName]/$macro_clock_pin]
+    puts [format "macro %s clock at %.3f ns, %.3f ns early" [$macro getName] $latency [expr {$flop_mean - $latency}]]
+}
 
 # ------------------------------------------------------------------
 # Constraints on the built tree
@@ -301,6 +374,12 @@ repair_design
 repair_timing -setup
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ns
+
+# Shift paths from each flip-flop to the next one's scan input are timed
+# only with the scan enable set, as the shift mode sets it.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin_ns
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 optimize_mirroring

@@ -6,6 +6,8 @@
 # Tree
 # ------------------------------------------------------------------
 # Leaf clusters stay at the library's fanout limit of 8
+set clock_fanout_limit      8
+set clock_split_buffer      sg13g2_buf_8
 set cts_cluster_size        8
 set cts_cluster_diameter_um 100
 set cts_buffer_distance_um  300
@@ -14,9 +16,10 @@ set cts_root_buffer         sg13g2_buf_8
 
 # Trunk from the clk pin to the root at the centre of the middle band.
 # Its cell must stay out of the tree builder's list, which skips a net
-# driven by one of its own buffers.
+# driven by one of its own buffers. The same cell buffers each root
+# gate's output once the tree is built.
 set trunk_buffer            sg13g2_buf_16
-set trunk_repeater_um       400
+set trunk_repeater_um       1000
 
 # Gates that drive a die-wide branch, placed at the root
 set root_gate_cell          sg13g2_slgcp_1
@@ -26,9 +29,14 @@ set wide_gates              {u_echo.u_sample_gate.u_cell}
 # Macro clocks
 # ------------------------------------------------------------------
 set macro_clock_pin         A_CLK
-set macro_tap_buffer        sg13g2_buf_8
+set macro_branch_buffer     sg13g2_buf_16
+set macro_repeater_um       600
+set macro_pad_limit         8
 set macro_early_ns          0.5
 set macro_tap_tolerance_ns  0.1
+
+# Clock wires are estimated on the layer that they are routed on
+set clock_estimate_layer    Metal4
 
 # ------------------------------------------------------------------
 # Limits and repair

@@ -4,6 +4,7 @@
 DESIGN  := beamformer
 THREADS := 8
 PYTHON  := python3
+PYTHON_EXE ?= $(PYTHON)
 
 # ------------------------------------------------------------------
 # Kit views
@@ -18,6 +19,11 @@ SRAM_LIB_SLOW := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 LIB_FILES     := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 LEF_FILES     := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 RC_FILE       := $(PLATFORM)/setRC.tcl
+RCX_RULES     := $(PLATFORM)/rcx_patterns.rules
+FILL_RULES    := $(PLATFORM)/fill.json
+KLAYOUT_TECH  := $(PLATFORM)/sg13g2.lyt
+LAYER_MAP     := $(PLATFORM)/sg13g2.map
+GDS_FILES     := $(CELL_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 
 # ------------------------------------------------------------------
 # Constraints

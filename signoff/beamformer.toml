@@ -2,7 +2,7 @@
 # beamformer.toml    sign-off configuration of the beamformer block
 # ------------------------------------------------------------------
 
-include = "signoff/beamformer.limits.toml"
+include = ["signoff/beamformer.limits.toml", "signoff/beamformer.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -76,3 +76,29 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the asynchronous core reset is released through the two-stage reset synchronizer"
+
+# Request and reset acknowledge into the core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bus_request", "bus_reset_acknowledge"]
+to     = ["u_regs.u_request_sync.first_stage", "u_regs.u_reset_acknowledge_sync.first_stage"]
+reason = "four-phase request and the bus side's acknowledge of the core reset flag, levels held until the core answers, into two-stage synchronizers on clk"
+
+# Acknowledge, reset flag and interrupt into the bus side
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_acknowledge", "core_reset_flag", "core_interrupt"]
+to     = ["u_ahb.u_acknowledge_sync.first_stage", "u_ahb.u_reset_flag_sync.first_stage", "u_ahb.u_interrupt_sync.first_stage"]
+reason = "four-phase acknowledge, core reset flag and interrupt, levels from clk flip-flops, into two-stage synchronizers on hclk"
+
+# Address, direction and write data of a request
+[[crossing]]
+scheme = "qualified"
+from   = ["bus_address", "bus_write", "bus_write_data"]
+reason = "hclk holding registers that load only while no request is pending, copied by the core in the cycle in which it takes the request from u_regs.u_request_sync"
+
+# Read data and error of the answer
+[[crossing]]
+scheme = "qualified"
+from   = ["core_read_data", "core_error"]
+reason = "clk registers written before core_acknowledge rises and held until the request falls, used by the bus side only once u_ahb.u_acknowledge_sync shows the acknowledge"

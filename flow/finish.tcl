@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------
+# finish.tcl    metal fill, final views and routed timing
+# ------------------------------------------------------------------
+set ::clock_tree_built 1
+source [file dirname [info script]]/open.tcl
+set reports $::env(REPORT_DIR)
+set final   [file rootname $::env(OUTPUT)]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------
+density_fill -rules $::env(FILL_RULES)
+global_connect
+
+# ------------------------------------------------------------------
+# Final database and netlist
+# ------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches
+write_db $::env(OUTPUT)
+write_def $final.def
+write_verilog $final.v
+
+# ------------------------------------------------------------------
+# Extraction and timing at the slow corner
+# ------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final.spef
+read_spef $final.spef
+
+# Port budgets count from the built tree's mean arrival
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
+    error "$::env(SDC): $line"
+}
+check_constraints
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/final_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_design_area > $reports/final_area.txt
+
+set line [format "final mode=func corner=slow_1p08V_125C parasitics=extracted setup_wns_ns=%.3f setup_tns_ns=%.3f hold_wns_ns=%.3f hold_tns_ns=%.3f" \
+    [expr {min([worst_slack -max], 0.0)}] [total_negative_slack -max] \
+    [expr {min([worst_slack -min], 0.0)}] [total_negative_slack -min]]
+set channel [open $reports/final_timing.txt w]
+puts $channel $line
+close $channel
+puts $line

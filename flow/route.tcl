@@ -1,0 +1,153 @@
+# ------------------------------------------------------------------
+# route.tcl    global and detailed route of the beamformer
+# ------------------------------------------------------------------
+set ::clock_tree_built 1
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/route_settings.tcl
+set reports $::env(REPORT_DIR)
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------
+# Diodes at the macro edges
+# ------------------------------------------------------------------
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diode_pin    [lindex [lmap term [$diode_master getMTerms] {
+    expr {[$term getSigType] eq "SIGNAL" ? [$term getName] : [continue]}
+}] 0]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diode_pin diodes
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm $diode_pin] connect $net
+    incr diodes
+}
+
+set offset [expr {int($diode_offset_um * $dbu)}]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$term isInputSignal]} {
+            set pin [$term getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                add_diode $net $x [expr {[$box yMin] - $offset - 4 * $dbu}]
+            } else {
+                add_diode $net $x [expr {[$box yMax] + $offset}]
+            }
+        } elseif {[$term isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal] || [$sink getInst] eq $macro} continue
+                lassign [[$sink getInst] getLocation] x y
+                add_diode $net [expr {$x + $offset}] $y
+            }
+        }
+    }
+}
+puts "macro diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+utl::teeStringBegin
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+set route_messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow]} {
+    error "no overflow figure in the global route report"
+}
+if {$overflow > 0} {
+    error "global route overflow $overflow"
+}
+
+# ------------------------------------------------------------------
+# Hold repair on routed estimates
+# ------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+# Port budgets count from the registers' mean arrival on these wires
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
+    error "$::env(SDC): $line"
+}
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/route_global_paths.txt
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
+
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $route_hold_margin_ns
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $route_hold_margin_ns
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set line [format "global_route mode=func corner=slow_1p08V_125C overflow=%d setup_wns_ns=%.3f hold_wns_ns=%.3f setup_after_ns=%.3f hold_after_ns=%.3f" \
+    $overflow [expr {min($setup_before, 0.0)}] [expr {min($hold_before, 0.0)}] \
+    [expr {min([worst_slack -max], 0.0)}] [expr {min([worst_slack -min], 0.0)}]]
+puts $line
+set channel [open $reports/route_global.txt w]
+puts $channel $line
+close $channel
+
+# ------------------------------------------------------------------
+# Antennas on the global route
+# ------------------------------------------------------------------
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Filler cells
+# ------------------------------------------------------------------
+# Placed before detailed routing, so the router sees their rails.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+set route_arguments [list -output_drc $reports/route_drc.rpt -verbose 1 -drc_report_iter_step 10]
+detailed_route {*}$route_arguments
+
+# Each round of antenna repair reroutes the nets it touched
+set round 0
+while {[check_antennas -report_file $reports/route_antennas.txt] && $round < $antenna_rounds} {
+    remove_fillers
+    repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    filler_placement $filler_cells
+    global_connect
+    detailed_route {*}$route_arguments
+    incr round
+}
+
+utl::teeStringBegin
+check_antennas -report_file $reports/route_antennas.txt
+set antenna_messages [utl::teeStringEnd]
+set violations [detailed_route_num_drvs]
+set line [format "detailed_route drc_violations=%d antenna_rounds=%d macro_diodes=%d" $violations $round $diodes]
+puts $line
+set channel [open $reports/route_summary.txt w]
+puts $channel $line
+puts $channel [string trim $antenna_messages]
+close $channel
+
+write_db $::env(OUTPUT)
