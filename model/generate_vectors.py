@@ -380,6 +380,8 @@ def run_start():
     first = fire + 4 + (phase - fire - 4) % FRAME
     end = firing_end(first, bank)
     case.fire(fire, 0)
+    case.read(bf.table_address(0, 3, 1), not_before=strobe_cycle(first, -10),
+              note="table read waits for the start phase")
 
     # new weights and terms while idle, so the next firing loads through closed gates
     renewed = second_ramp_bank()
@@ -520,6 +522,13 @@ def run_core_reset():
               note="BANK_VALID cleared by the test-mode reset")
     case.read(bf.ADDR_STATUS, note="STATUS cleared by the test-mode reset")
     case.read(bf.ADDR_IRQ_ENABLE, note="IRQ_ENABLE cleared by the test-mode reset")
+
+    # an address phase in the hclk cycle in which rst_n falls
+    fall = case.quiet_after() + 40
+    case.read(bf.ADDR_ID, not_before=fall, expect=bf.ERROR, note="address phase as rst_n falls")
+    rise = case.core_reset(fall, 8)
+    case.read(bf.ADDR_ID, not_before=rise, delay=SERVED_AFTER_RESET, expect=bf.OKAY,
+              note="served after the reset")
     stream(case, start, rise + 40, echo, phase=phase)
     case.end(case.quiet_after() + 40)
     return case
@@ -563,6 +572,17 @@ def run_bus_reset():
     case.read(bf.table_address(1, 5, 1), either=True, note="old or new")
     case.read(bf.table_address(1, 5, 0), note="other half unchanged")
     case.read(bf.table_address(1, 4, 1), note="neighbour unchanged")
+
+    # hresetn after the request has crossed but before the core takes it,
+    # while the master changes the write data. The core takes it after the
+    # next hclk edge in about one case of three, so three gaps are tried.
+    for number in range(3):
+        word = 6 + number
+        case.idle(4 + number)
+        case.write(bf.table_address(1, word, 0), 0x3C3C_0000 + word, abandon=3, lost=True,
+                   note="write cut after its request")
+        case.bus_reset(2)
+        case.read(bf.table_address(1, word, 0), either=True, note="old or new")
 
     # irq falls with hresetn and comes back after it
     rejected = end + 300

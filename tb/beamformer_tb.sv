@@ -495,7 +495,10 @@ module beamformer_tb;
         return;
       gate_met = 1'b0;
       if (kind == KIND_HRESET) begin
-        hresetn <= 1'b0;
+        // A master in reset drops its data phase, so the write data of an
+        // abandoned transfer changes as hresetn falls.
+        hresetn    <= 1'b0;
+        ahb_hwdata <= ~op_word(op_index, 1);
         drive_idle(KIND_DESELECT);
         cycles_left = op_word(op_index, 7);
         cycles_kind = kind;

@@ -28,7 +28,7 @@ step model python3 -m unittest discover -s tests -p 'test_*.py' -v
 
 # Function checks on the RTL
 step function signoff run signoff/beamformer.toml -j 8 \
-    --only lock,design,bench,mutants --out build/signoff/ci-function
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Flow through global placement, with its own checks
 step flow make ci-flow
