@@ -26,9 +26,9 @@ endif
 
 export BUILD_DIR  := $(BUILD)
 export REPORT_DIR := $(REPORTS)
-export CELL_LIB_SLOW SRAM_LIB_SLOW LEF_FILES LIB_FILES RC_FILE RTL_FILES RTL_INCLUDES
+export CELL_LIB_SLOW SRAM_LIB_SLOW LEF_FILES LIB_FILES FAST_LIB_FILES RC_FILE RCX_RULES RTL_FILES RTL_INCLUDES
 
-.PHONY: all synth floorplan global-place place groute route finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad clean FORCE
+.PHONY: all synth floorplan global-place place groute route eco finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff clean FORCE
 all: groute
 
 $(LOGS) $(REPORTS) $(SIGS):
@@ -48,11 +48,13 @@ PLACE_INPUTS        = $(BUILD)/global_place.odb flow/place.tcl flow/open.tcl flo
                       $(RC_FILE)
 GROUTE_INPUTS       = $(BUILD)/place.odb flow/groute.tcl flow/layout_picture.py flow/open.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
-CTS_INPUTS          = $(BUILD)/scan.odb flow/cts.tcl flow/cts_settings.tcl flow/open.tcl flow/settings.tcl \
+CTS_INPUTS          = $(BUILD)/scan.odb flow/cts.tcl flow/checked_read.tcl flow/cts_settings.tcl flow/open.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
-ROUTE_INPUTS        = $(BUILD)/cts.odb flow/route.tcl flow/route_settings.tcl flow/open.tcl flow/settings.tcl \
+ROUTE_INPUTS        = $(BUILD)/cts.odb flow/route.tcl flow/checked_read.tcl flow/route_settings.tcl flow/open.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
-FINISH_INPUTS       = $(BUILD)/route.odb flow/finish.tcl flow/open.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
+ECO_INPUTS          = $(BUILD)/route.odb flow/eco.tcl flow/checked_read.tcl flow/route_settings.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
+                      $(RCX_RULES) $(FAST_LIB_FILES)
+FINISH_INPUTS       = $(BUILD)/eco.odb flow/finish.tcl flow/checked_read.tcl flow/open.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
                       $(FILL_RULES) $(RCX_RULES)
 GDS_INPUTS          = $(BUILD)/final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) $(LEF_FILES)
 SCAN_INPUTS         = $(BUILD)/place.odb flow/scan_stitch.py flow/open.tcl flow/settings.py flow/settings.tcl \
@@ -80,7 +82,10 @@ $(SIGS)/cts.sig: $(BUILD)/scan.odb FORCE | $(SIGS)
 $(SIGS)/route.sig: $(BUILD)/cts.odb FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(ROUTE_INPUTS)
 
-$(SIGS)/finish.sig: $(BUILD)/route.odb FORCE | $(SIGS)
+$(SIGS)/eco.sig: $(BUILD)/route.odb FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(ECO_INPUTS)
+
+$(SIGS)/finish.sig: $(BUILD)/eco.odb FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(FINISH_INPUTS)
 
 $(SIGS)/gds.sig: $(BUILD)/final.def FORCE | $(SIGS)
@@ -129,10 +134,17 @@ $(BUILD)/route.odb: $(SIGS)/route.sig | $(LOGS) $(REPORTS)
 	INPUT=$(BUILD)/cts.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 	cat $(REPORTS)/route_global.txt $(REPORTS)/route_summary.txt
 
+# Repair at the slow and fast corners on extracted wires, rerouting
+# only the nets it touches
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(SIGS)/eco.sig | $(LOGS) $(REPORTS)
+	INPUT=$(BUILD)/route.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	cat $(REPORTS)/eco_summary.txt
+
 # Metal fill, final database, netlist, DEF and SPEF, and routed timing
 finish: $(BUILD)/final.odb
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(SIGS)/finish.sig | $(LOGS) $(REPORTS)
-	INPUT=$(BUILD)/route.odb OUTPUT=$(BUILD)/final.odb SDC=$(SDC_FUNC) FILL_RULES=$(FILL_RULES) RCX_RULES=$(RCX_RULES) \
+	INPUT=$(BUILD)/eco.odb OUTPUT=$(BUILD)/final.odb SDC=$(SDC_FUNC) FILL_RULES=$(FILL_RULES) RCX_RULES=$(RCX_RULES) \
 	    $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	cat $(REPORTS)/final_timing.txt
 
@@ -156,15 +168,15 @@ $(BUILD)/scan.odb $(BUILD)/scan.v &: $(SIGS)/scan.sig | $(LOGS) $(REPORTS)
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
-# Shift through every chain of the stitched netlist
-scan-shift: $(BUILD)/scan.v | $(LOGS)
-	$(PYTHON) tests/scan_shift.py $(BUILD)/scan.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift 2>&1 \
+# Shift through every chain of the routed netlist
+scan-shift: $(BUILD)/final.v | $(LOGS)
+	$(PYTHON) tests/scan_shift.py $(BUILD)/final.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift 2>&1 \
 	    | tee $(LOGS)/scan_shift.log
 
 # The shift must fail on a netlist with one chain cut
-scan-shift-bad: $(BUILD)/scan.v | $(LOGS)
-	sed -f tests/cases/scan/cut_chain.sed $(BUILD)/scan.v > $(BUILD)/scan_cut.v
-	if cmp -s $(BUILD)/scan.v $(BUILD)/scan_cut.v; then echo "cut_chain.sed changed nothing"; exit 1; fi
+scan-shift-bad: $(BUILD)/final.v | $(LOGS)
+	sed -f tests/cases/scan/cut_chain.sed $(BUILD)/final.v > $(BUILD)/scan_cut.v
+	if cmp -s $(BUILD)/final.v $(BUILD)/scan_cut.v; then echo "cut_chain.sed changed nothing"; exit 1; fi
 	if $(PYTHON) tests/scan_shift.py $(BUILD)/scan_cut.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift_bad \
 	    > $(LOGS)/scan_shift_bad.log 2>&1; then echo "scan_shift.py passed a cut chain"; exit 1; fi
 	grep "^FAIL scan_shift: chain" $(LOGS)/scan_shift_bad.log
@@ -250,6 +262,26 @@ picture: $(BUILD)/place.odb
 # Landing checks: model, bench and mutants, flow to placement, early sign-off
 ci:
 	tests/ci.sh
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# Every stage to GDS and the views, every own check and its bad-input
+# twin, then the sign-off command. A failing check does not stop the
+# others, and the target fails at the end if any did.
+OWN_CHECKS := check-floorplan check-floorplan-bad check-shift scan-shift scan-shift-bad reset-check reset-check-bad \
+              clock-report clock-report-bad power-idle power-idle-bad power-sources-bad views-bad
+
+signoff: gds views | $(LOGS)
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(LOGS)/signoff_$$check.log 2>&1; then echo "$$check: pass"; \
+	    else echo "$$check: FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -42,9 +42,14 @@ File                                Contents
                                     was timed
 ==================================  ===========================================
 
-The timing models are written in functional mode with the clock tree built.
-The kit has no SRAM view at −40 C, so the fast model uses the SRAM's −55 C
-view. The bit-exact model (``model/beamformer_model.py``) and its vectors
+The timing models are written in functional mode with the clock tree built,
+so their arcs include the block's insertion delay and ``clk`` carries its
+minimum and maximum clock tree path. The top must time them with propagated
+clocks, because with ideal clocks OpenSTA subtracts that path again. The
+platform has one nominal extraction rule set, so one SPEF serves every
+corner. The kit has no SRAM view at −40 C, so the fast model uses the SRAM's
+−55 C view. Scan ports have no arcs in these models, since the functional
+mode holds ``scan_en`` and ``test_mode`` low. The bit-exact model (``model/beamformer_model.py``) and its vectors
 (``tests/cases/``) come with the views.
 
 3 Pins
@@ -128,8 +133,9 @@ Port         Edge   Provided by the chip
 The ``clk`` tree is rooted at the centre of the block and fed from the south
 pin. Its insertion delay target and the early tap of the SRAM clock pins are
 set in the specification, section 11, so that the block balances with the
-deserializer and detector. The only tree built so far (run cts-1) has an
-insertion delay of up to 3.283 ns at the slow corner, which misses the target.
+deserializer and detector. After the tree of run cts-2, with placement
+parasitics at the slow corner, the flip-flops' latency runs from 1.449 ns to
+2.616 ns with a mean of 2.221 ns; the routed figures are in ``runs/``.
 The block is timed with 3% of each period as setup uncertainty and 50 ps as
 hold uncertainty, and the jitter of the chip's clocks must stay within them.
 ``rst_n`` is released inside through a two-stage synchronizer, and

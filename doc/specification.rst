@@ -457,7 +457,21 @@ Insertion delay at the slow corner must stay under 2.7 ns, to balance with the
 deserializer and detector. The eight SRAM clock pins are tapped about 0.5 ns
 earlier than the flip-flops, because the macros need up to 1.05 ns of input
 hold at the slow corner and their read data arrives 5.2 to 5.5 ns after the
-clock. The block is flat, so no flat timing across a hierarchy is needed.
+clock. The block is flat, so it has no hierarchy to time flat and no flat
+timing across levels is needed.
+
+The tree is built as follows. Two 16x repeaters carry the clock from the pin
+to the root, where the four root gates, their enable registers, the input
+register's gate and the buffer of the ungated branch stand together. Each
+root gate drives one 16x buffer, and the tree builder builds every branch
+below from 8x buffers, with leaf clusters of at most 8 sinks. Clock nets are
+routed on Metal4 and Metal5 only. The SRAM clock pins are kept out of the
+tree builder, which would balance them with the flip-flops. After the tree,
+each SRAM gets a chain of three 16x repeaters from its domain's root (the
+echo gate, or the ungated branch for the table SRAM) to a repeater beside its
+clock pin, and each chain head is padded until the macros arrive 0.5 ns ahead
+of the flip-flops' mean latency, within 0.1 ns. ``make clock-report``
+measures latency, skew and the SRAMs' lead on the routed database.
 
 12 Scan
 =======
@@ -525,12 +539,18 @@ few hundred cells.
 13.3 Outline
 ------------
 
-The netlist of run trial-5 holds 1.39 mm² of standard cells with every
-flip-flop counted as ``sg13g2_sdfrbpq_1``, and the macros add
-8 × 784.48 µm × 118.78 µm = 0.746 mm². At 54% the core needs
-(1.39 + 0.746) / 0.54 = 3.955 mm², so with a width of 1.5 times the height it
+The RTL is frozen at commit ba895fa, the last change to ``rtl/``, after the
+coverage and mutant runs of the bench at commit f4ae9f8. Later RTL changes
+need a reason from a report, a review or a failing test. The frozen netlist
+(run trial-9) holds 1.391 mm² of standard cells with every flip-flop counted
+as ``sg13g2_sdfrbpq_1``, 0.1% above the 1.39 mm² of run trial-5 from which
+the outline was first derived, and the macros add
+8 × 784.48 µm × 118.78 µm = 0.745 mm². At 54% the core needs
+(1.391 + 0.745) / 0.54 = 3.956 mm², so with a width of 1.5 times the height it
 is about 1,624 µm high and 2,436 µm wide. On the row and site grid the core is
-2,437.9 µm × 1,625.4 µm, inside a die of 2,472.1 µm × 1,648.1 µm. The two
+2,437.9 µm × 1,625.4 µm, inside a die of 2,472.1 µm × 1,648.1 µm, and the
+frozen netlist fills 53.9% of it entering placement. This is the fixed
+outline of the block. The two
 macro rows of a bank with their 70 µm channel take 307.6 µm, which leaves a
 middle band of 1,010.3 µm, and two macros in a row leave a central gap of
 869 µm.

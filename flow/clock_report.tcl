@@ -4,6 +4,7 @@
 # Latencies are taken from the clock pin through the built tree, with
 # extracted parasitics where SPEF names them and placement estimates
 # otherwise, at the corner of the Liberty files loaded.
+source [file dirname [info script]]/checked_read.tcl
 if {![file isfile $::env(INPUT)]} {
     error "no database at $::env(INPUT)"
 }
@@ -27,7 +28,7 @@ if {[info exists ::env(SPEF)]} {
     if {![file isfile $::env(SPEF)]} {
         error "no parasitics at $::env(SPEF)"
     }
-    read_spef $::env(SPEF)
+    read_parasitics $::env(SPEF)
     set parasitics extracted
 } else {
     set_wire_rc -clock -layer $clock_estimate_layer

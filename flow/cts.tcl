@@ -2,6 +2,7 @@
 # cts.tcl    clock tree and post-tree repair of the beamformer
 # ------------------------------------------------------------------
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/checked_read.tcl
 source [file dirname [info script]]/cts_settings.tcl
 set reports $::env(REPORT_DIR)
 
@@ -97,7 +98,7 @@ set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set distance [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($dbu)}]
 set count    [expr {int(ceil($distance / $trunk_repeater_um))}]
 for {set index 0} {$index <= $count} {incr index} {
-    insert_buffer -net [$port_net getName] -buffer_cell $trunk_buffer -buffer_name trunk_$index -net_name trunk_$index
+    insert_buffer -net [$port_net getName] -buffer_cell $trunk_buffer -buffer_name trunk_$index -net_name trunk_net_$index
 }
 
 # Repeaters from the pin up to the root, in the order they are chained
@@ -125,7 +126,7 @@ foreach term [$root_net getITerms] {
 }
 set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 insert_buffer -net [$root_net getName] -load_pins $free_pins -buffer_cell $trunk_buffer \
-    -location $root_location -buffer_name ungated -net_name ungated
+    -location $root_location -buffer_name ungated -net_name ungated_net
 foreach term [$root_net getITerms] {
     if {[$term isInputSignal] && [$term getInst] ni $root_gates} { set free_buffer [$term getInst] }
 }
@@ -264,7 +265,7 @@ foreach gate $root_gates {
     lassign [$gate getLocation] x y
     insert_buffer -net [$net getName] -buffer_cell $trunk_buffer \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4}]] \
-        -buffer_name root_drive -net_name root_drive
+        -buffer_name root_drive -net_name root_drive_net
 }
 
 # The tree builder can leave a small branch's root driving every leaf
@@ -300,7 +301,7 @@ foreach net [$block getNets] {
         }
         set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $clock_split_buffer -location $location \
-            -buffer_name clksplit_$split -net_name clksplit_$split
+            -buffer_name clksplit_$split -net_name clksplit_net_$split
         incr split
     }
 }
@@ -340,7 +341,7 @@ dict for {domain branch} $macro_branches {
         if {$early <= $macro_early_ns + $macro_tap_tolerance_ns / 2} break
         insert_buffer -net [[[$root findITerm X] getNet] getName] -buffer_cell $macro_branch_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4 * ($pad + 1)}]] \
-            -buffer_name ${label}_pad -net_name ${label}_pad
+            -buffer_name ${label}_pad -net_name ${label}_pad_net
         estimate_parasitics -placement
     }
     puts [format "macro branch %s: %d pad buffers, %.3f ns early" $label $pad [expr {$flop_mean - [domain_latency $terms]}]]
@@ -358,12 +359,7 @@ foreach macro $macros {
 # ------------------------------------------------------------------
 # Port budgets now count from the flip-flops' mean clock arrival.
 set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
-    error "$::env(SDC): $line"
-}
+read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_cts -out_file $reports/cts_tree.txt
 

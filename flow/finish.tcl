@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/checked_read.tcl
 set reports $::env(REPORT_DIR)
 set final   [file rootname $::env(OUTPUT)]
 set_propagated_clock [all_clocks]
@@ -16,6 +17,19 @@ global_connect
 # ------------------------------------------------------------------
 # Final database and netlist
 # ------------------------------------------------------------------
+# An instance and a net of one name make an illegal Verilog module and
+# an ambiguous SPEF node, so the stage stops on any.
+set block [ord::get_db_block]
+set instances {}
+foreach inst [$block getInsts] { dict set instances [$inst getName] 1 }
+set clashes {}
+foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} { lappend clashes [$net getName] }
+}
+if {[llength $clashes]} {
+    error "[llength $clashes] nets share an instance's name: [lrange $clashes 0 9]"
+}
+
 # Written ahead of extraction, which drops the router's patches
 write_db $::env(OUTPUT)
 write_def $final.def
@@ -27,15 +41,10 @@ write_verilog $final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final.spef
-read_spef $final.spef
+read_parasitics $final.spef
 
 # Port budgets count from the built tree's mean arrival
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
-    error "$::env(SDC): $line"
-}
+read_constraints $::env(SDC)
 check_constraints
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_paths.txt

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/checked_read.tcl
 source [file dirname [info script]]/route_settings.tcl
 set reports $::env(REPORT_DIR)
 set block   [ord::get_db_block]
@@ -75,34 +76,20 @@ if {$overflow > 0} {
 }
 
 # ------------------------------------------------------------------
-# Hold repair on routed estimates
+# Timing on routed estimates
 # ------------------------------------------------------------------
+# Repair waits for the routed database, where an incremental global
+# route for every buffer does not slow it.
 estimate_parasitics -global_routing
 
 # Port budgets count from the registers' mean arrival on these wires
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
-    error "$::env(SDC): $line"
-}
+read_constraints $::env(SDC)
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/route_global_paths.txt
-set setup_before [worst_slack -max]
-set hold_before  [worst_slack -min]
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/route_global_paths.txt
 
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $route_hold_margin_ns
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $route_hold_margin_ns
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-set line [format "global_route mode=func corner=slow_1p08V_125C overflow=%d setup_wns_ns=%.3f hold_wns_ns=%.3f setup_after_ns=%.3f hold_after_ns=%.3f" \
-    $overflow [expr {min($setup_before, 0.0)}] [expr {min($hold_before, 0.0)}] \
-    [expr {min([worst_slack -max], 0.0)}] [expr {min([worst_slack -min], 0.0)}]]
+set line [format "global_route mode=func corner=slow_1p08V_125C overflow=%d setup_wns_ns=%.3f setup_tns_ns=%.3f hold_wns_ns=%.3f hold_tns_ns=%.3f" \
+    $overflow [expr {min([worst_slack -max], 0.0)}] [total_negative_slack -max] \
+    [expr {min([worst_slack -min], 0.0)}] [total_negative_slack -min]]
 puts $line
 set channel [open $reports/route_global.txt w]
 puts $channel $line

@@ -23,7 +23,12 @@ set antenna_ratio_margin    20
 set antenna_rounds          3
 
 # ------------------------------------------------------------------
-# Repair and fill
+# Fill
 # ------------------------------------------------------------------
-set route_hold_margin_ns    0.03
 set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------
+# Repair on the routed database
+# ------------------------------------------------------------------
+set eco_setup_margin_ns     0.0
+set eco_hold_margin_ns      0.02

@@ -17,6 +17,12 @@ SRAM     := RM_IHPSG13_1P_256x64_c2_bm_bist
 CELL_LIB_SLOW := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 LIB_FILES     := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one
+CELL_LIB_FAST  := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_FAST  := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+FAST_LIB_FILES := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+
 LEF_FILES     := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 RC_FILE       := $(PLATFORM)/setRC.tcl
 RCX_RULES     := $(PLATFORM)/rcx_patterns.rules
