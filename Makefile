@@ -243,15 +243,15 @@ power-sources-bad: $(BUILD)/floorplan.odb | $(LOGS)
 	    > $(LOGS)/power_sources_bad.log 2>&1; then echo "power_sources.py passed a database without straps"; exit 1; fi
 	grep "has no TopMetal1 straps" $(LOGS)/power_sources_bad.log
 
-# Idle against full-load standard-cell power on the placed database
-power-idle:
-	$(PYTHON) tests/idle_power.py
+# Idle against full-load standard-cell power on the final database
+power-idle: $(BUILD)/final.odb $(BUILD)/final.spef
+	$(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef
 
 # The check must reject an idle window moved into the firing.
-power-idle-bad:
+power-idle-bad: $(BUILD)/final.odb $(BUILD)/final.spef
 	mkdir -p build/power
-	if $(PYTHON) tests/idle_power.py --windows tests/cases/power/idle_in_firing.txt --out build/power/bad \
-	    > build/power/bad.log 2>&1; then \
+	if $(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef \
+	    --windows tests/cases/power/idle_in_firing.txt --out build/power/bad > build/power/bad.log 2>&1; then \
 	    echo "idle_power.py passed an idle window inside the firing"; exit 1; fi
 	grep "^FAIL ratio" build/power/bad.log
 

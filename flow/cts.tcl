@@ -355,6 +355,80 @@ foreach macro $macros {
 }
 
 # ------------------------------------------------------------------
+# Registers on port paths
+# ------------------------------------------------------------------
+# Port budgets count from the flip-flops' mean clock arrival, so the
+# registers that a port reaches through buffers must be clocked near
+# that mean. The output stage and the firing inputs sit on early
+# branches, so their clock pins get buffers one stage at a time.
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc clock_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] eq "CLOCK"} { return $term }
+    }
+    return ""
+}
+
+proc port_registers {net input} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {$input ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[is_buffer $inst]} {
+            foreach next [$inst getITerms] {
+                if {($input ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    lappend found {*}[port_registers [$next getNet] $input]
+                }
+            }
+        } elseif {[clock_term $inst] ne "" && ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend found [clock_term $inst]
+        }
+    }
+    return $found
+}
+
+proc object_latency {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
+}
+
+set port_groups {}
+foreach bterm [$block getBTerms] {
+    if {[regsub {\[.*$} [$bterm getName] ""] in $unbalanced_ports || [$bterm getNet] eq "NULL"} continue
+    foreach term [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict keys $times] ne "clk"} continue
+        dict set port_groups [[$term getNet] getName] [get_full_name $pin] $pin
+    }
+}
+
+set pads 0
+dict for {net members} $port_groups {
+    set pins [dict values $members]
+    for {set stage 0} {$stage < $port_pad_limit} {incr stage} {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {object_latency $pin}]]
+        if {$earliest >= $flop_mean - $port_window_ns} break
+        insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $port_pad_buffer \
+            -buffer_name port_pad -net_name port_pad_net
+        estimate_parasitics -placement
+        incr pads
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set latencies {}
+dict for {net members} $port_groups {
+    foreach pin [dict values $members] { lappend latencies [object_latency $pin] }
+}
+puts [format "port registers: %d, %d pad buffers, latency %.3f to %.3f ns against a mean of %.3f ns" \
+    [llength $latencies] $pads [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $flop_mean]
+
+# ------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------
 # Port budgets now count from the flip-flops' mean clock arrival.

@@ -39,6 +39,15 @@ set macro_tap_tolerance_ns  0.1
 set clock_estimate_layer    Metal4
 
 # ------------------------------------------------------------------
+# Registers on port paths
+# ------------------------------------------------------------------
+# Sign-off holds them within 300 ps of the flip-flops' mean latency
+set unbalanced_ports        {clk hclk scan_in scan_out scan_en test_mode}
+set port_window_ns          0.15
+set port_pad_buffer         sg13g2_buf_4
+set port_pad_limit          10
+
+# ------------------------------------------------------------------
 # Limits and repair
 # ------------------------------------------------------------------
 set insertion_limit_ns      2.7

@@ -1,18 +1,26 @@
 # ------------------------------------------------------------------
-# power_idle.tcl    placed power of one simulated activity window
+# power_idle.tcl    block power of one simulated activity window
 # ------------------------------------------------------------------
+source [file dirname [info script]]/cts_settings.tcl
+
+if {![file isfile $::env(INPUT)]} {
+    error "no database at $::env(INPUT)"
+}
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(INPUT)
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
 # Netlist names
 # ------------------------------------------------------------------
 # With NAMES set, only the names that the window traces are built from
-# are written: ports, register outputs and every leaf pin.
+# are written: signal ports, register outputs and every leaf pin.
 if {[info exists ::env(NAMES)]} {
     set names [open $::env(NAMES) w]
     foreach port [get_ports *] {
-        puts $names "port [get_full_name $port]"
+        set name [get_full_name $port]
+        if {[[$block findBTerm $name] getSigType] in {POWER GROUND}} continue
+        puts $names "port $name"
     }
     foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction==output"] {
         puts $names "register [get_full_name $pin]"
@@ -25,15 +33,10 @@ if {[info exists ::env(NAMES)]} {
 }
 
 # ------------------------------------------------------------------
-# Parasitics and constraints
+# Constraints on the built tree
 # ------------------------------------------------------------------
-# estimate_parasitics skips the nets of defined clocks, so the wires
-# are estimated before the constraints are read to keep the clock
-# nets' wire capacitance in the switching power.
-source $::env(RC_FILE)
-estimate_parasitics -placement
-
-# OpenSTA only warns about a constraint whose name matches nothing
+# Clocks are propagated from here on, as in the clock report
+set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
@@ -42,38 +45,79 @@ if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
 }
 
 # ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+# A SPEF that names a net or pin missing from the database belongs to
+# another run, so any warning of the read stops the run.
+if {[info exists ::env(SPEF)]} {
+    if {![file isfile $::env(SPEF)]} {
+        error "no parasitics at $::env(SPEF)"
+    }
+
+    # read_spef takes a node net:1 of a net named like an instance for a
+    # pin of that instance, and drops the node with its wire.
+    set shared {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} { lappend shared [$net getName] }
+    }
+    if {[llength $shared]} {
+        error "[llength $shared] nets share their name with an instance, first [lindex $shared 0]"
+    }
+
+    utl::teeStringBegin
+    read_spef $::env(SPEF)
+    set spef_messages [utl::teeStringEnd]
+    if {[regexp -line {^.*(WARNING|ERROR).*$} $spef_messages line]} {
+        error "$::env(SPEF): $line"
+    }
+    utl::teeStringBegin
+    report_parasitic_annotation
+    set annotation [utl::teeStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "unparsed parasitic annotation: $annotation"
+    }
+    puts "parasitics extracted unannotated_drivers $unannotated"
+} else {
+    source $::env(RC_FILE)
+    set_wire_rc -clock -layer $clock_estimate_layer
+    estimate_parasitics -placement
+    puts "parasitics placement"
+}
+
+# ------------------------------------------------------------------
 # Clock network
 # ------------------------------------------------------------------
-# Until the clock tree is built, one port or one clock gate drives
-# thousands of clock pins, and OpenSTA caps a pin's activity at one
-# transition per slew. The clock pins are given the ideal clocks' zero
-# transition so that the gated clocks keep their simulated activity.
-set clock_nets {}
+# OpenSTA caps a pin's activity at one transition per slew. A clock
+# port that still drives its sinks directly has slews of nanoseconds,
+# which would cap the clock, so a database without a tree is refused.
+set root_nets {}
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
-        set db_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-        set net [get_nets [$db_net getName]]
-        lappend clock_nets $net
-        set root_net([get_full_name $net]) 1
+        set net [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $loads] > $clock_fanout_limit} {
+            error "[get_full_name $port] drives [llength $loads] pins, so $::env(INPUT) has no clock tree"
+        }
         puts [format "clock_root %s net %s cap_f %.6e period_ns %.4f" [get_full_name $clock] \
             [get_full_name $net] [$net capacitance [sta::cmd_scene] max] [get_property $clock period]]
+
+        # The root is the end of the repeater chain from the port
+        while {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
+            set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction==output"]]
+            set loads [get_pins -of_objects $net -filter "direction==input"]
+        }
+        dict set root_nets [get_full_name $net] 1
     }
 }
 
-set gates [get_cells -filter "ref_name==sg13g2_slgcp_1" *]
-foreach gate $gates {
-    lappend clock_nets [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
-}
-if {[llength $clock_nets] != [llength [sta::find_all_clk_nets]]} {
-    error "[llength [sta::find_all_clk_nets]] clock nets, of which [llength $clock_nets] are port or gate nets"
-}
-
 set clock_pins {}
-foreach net $clock_nets {
-    lappend clock_pins {*}[get_pins -of_objects $net]
+set clock_nets [sta::find_all_clk_nets]
+foreach db_net $clock_nets {
+    foreach pin [get_pins -of_objects [get_nets [$db_net getName]]] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
 }
-set_assigned_transition 0.0 $clock_pins
-puts "clock_network nets [llength $clock_nets] pins [llength $clock_pins]"
+puts "clock_network nets [llength $clock_nets] pins [dict size $clock_pins]"
 
 # ------------------------------------------------------------------
 # Activity
@@ -81,10 +125,42 @@ puts "clock_network nets [llength $clock_nets] pins [llength $clock_pins]"
 read_vcd -scope $::env(SCOPE) $::env(VCD)
 report_activity_annotation
 
+# Tie cells are roots of the timing graph, and OpenSTA gives every root
+# without a trace the default input activity, a tenth of the fastest
+# clock. Their outputs are set constant instead.
+foreach {cell duty} {sg13g2_tiehi 1 sg13g2_tielo 0} {
+    set ties [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name==$cell" *] -filter "direction==output"]
+    if {[llength $ties]} {
+        set_power_activity -pins $ties -density 0 -duty $duty
+    }
+    puts "tie_cells $cell [llength $ties]"
+}
+
+set traced {}
+set channel [open $::env(TRACED)]
+while {[gets $channel name] >= 0} {
+    dict set traced $name 1
+}
+close $channel
+
+# Origin of each leaf pin's activity
+set origins {}
+foreach pin [get_pins -hierarchical *] {
+    set name [get_full_name $pin]
+    set origin [lindex [get_property $pin activity] 2]
+    dict incr origins "all $origin"
+    if {[dict exists $clock_pins $name]} { dict incr origins "clock $origin" }
+    if {[dict exists $traced $name]} { dict incr origins "traced $origin" }
+}
+dict for {key count} $origins {
+    puts "activity [lindex $key 0] [lindex $key 1] $count"
+}
+
+# Gates on the root nets
 set root_gates {}
-foreach gate $gates {
+foreach gate [get_cells -filter "ref_name==$root_gate_cell" *] {
     set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
-    if {![info exists root_net([get_full_name [get_nets -of_objects $clock_pin]])]} {
+    if {![dict exists $root_nets [get_full_name [get_nets -of_objects $clock_pin]]]} {
         continue
     }
     lappend root_gates $gate
@@ -99,4 +175,6 @@ foreach gate $gates {
 # ------------------------------------------------------------------
 report_power -digits 4
 report_power -format json -digits 6 > $::env(REPORT)
-report_power -instances $root_gates -digits 4
+if {[llength $root_gates]} {
+    report_power -instances $root_gates -digits 4
+}

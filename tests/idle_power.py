@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 import argparse
 import json
+import math
 import os
 import re
 import shutil
@@ -12,12 +13,18 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DATABASE = os.path.join(ROOT, "build", "beamformer", "place.odb")
+DATABASE = os.path.join(ROOT, "build", "beamformer", "final.odb")
+SPEF = os.path.join(ROOT, "build", "beamformer", "final.spef")
 SDC = os.path.join(ROOT, "constraints", "beamformer_func.sdc")
 SCRIPT = os.path.join(ROOT, "flow", "power_idle.tcl")
 
 THREADS = 4
 LIMIT_PCT = 15.0
+
+# A register without a trace gets OpenSTA's propagated estimate. Only a
+# few state registers that synthesis re-encodes may go without one.
+REGISTER_FLOOR_PCT = 99.0
+
 RUN = "workload"
 WINDOWS = ("workload", "idle")
 
@@ -27,11 +34,19 @@ SUPPLY_V = 1.20
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 STANDARD_CELL_GROUPS = ("Sequential", "Combinational", "Clock", "Pad")
 
+# Where OpenSTA took each pin's activity from, and the pins counted
+ORIGINS = {"vcd": "trace", "propagated": "propagated", "clock": "clock", "constant": "constant",
+           "user": "tie", "input": "default", "unknown": "none"}
+PIN_GROUPS = {"traced": "traced", "clock": "clock", "all": "all"}
+
 WRAPPER = "power_trace"
 SCOPE = f"{WRAPPER}/bench/dut"
 
 FIGURE = re.compile(r"^FIGURE (\w+) +(-?[0-9]+(?:\.[0-9]+)?)$")
 BUS_RANGE = re.compile(r"^\[(-?\d+):(-?\d+)\]$")
+ELEMENT = re.compile(r"^(\w+)\[(\d+)\]$")
+REGISTER_BITS = re.compile(r"^(.*[^\]])((?:\[\d+\])+)$")
+INDEX = re.compile(r"\[(\d+)\]")
 TIMESCALE = re.compile(r"^(\d+)(fs|ps|ns)$")
 PICOSECONDS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3}
 
@@ -134,57 +149,100 @@ def run_bench(binary, period_ns, out):
 # ------------------------------------------------------------------
 # Netlist names
 # ------------------------------------------------------------------
-def openroad(log, **settings):
+def openroad(log, database, spef, **settings):
     kit = kit_views()
     env = dict(os.environ)
     env.update(
-        INPUT=DATABASE,
+        INPUT=database,
         SDC=SDC,
         LIB_FILES=f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{CORNER}.lib {kit}/sg13g2_sram/lib/{SRAM}_{CORNER}.lib",
         RC_FILE=os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "setRC.tcl"),
         **settings,
     )
+    if spef:
+        env["SPEF"] = spef
     for name in [*env["LIB_FILES"].split(), env["RC_FILE"], SCRIPT]:
         if not os.path.isfile(name):
             fail(f"{name} not found")
     run(["openroad", "-exit", "-no_init", "-threads", str(THREADS), SCRIPT], log, env=env)
 
 
-def read_names(path):
-    ports, registers, pins = set(), {}, set()
-    with open(path) as names:
-        for line in names:
-            fields = line.split()
-            if len(fields) != 2:
-                fail(f"unparsed line in {path}: {line.strip()}")
-            kind, name = fields
-            if kind == "port":
-                ports.add(name)
-            elif kind == "pin":
-                pins.add(name)
-            elif kind == "register":
-                # Synthesis appends the flip-flop type to the register's
-                # name (u_final.half_sum[0][3]$_DFF_P_). Macro outputs
-                # carry no such suffix and are matched as cell pins.
-                instance = name.rsplit("/", 1)[0]
-                if "$" in instance:
-                    registers[instance.split("$", 1)[0]] = name
-            else:
-                fail(f"unparsed line in {path}: {line.strip()}")
-    if not ports or not registers or not pins:
-        fail(f"{path} lacks ports, registers or pins")
-    return ports, registers, pins
+class Netlist:
+    def __init__(self, path):
+        self.ports, self.registers, self.pins = set(), {}, set()
+        with open(path) as names:
+            for line in names:
+                fields = line.split()
+                if len(fields) != 2:
+                    fail(f"unparsed line in {path}: {line.strip()}")
+                kind, name = fields
+                if kind == "port":
+                    self.ports.add(name)
+                elif kind == "pin":
+                    self.pins.add(name)
+                elif kind == "register":
+                    # Synthesis appends the flip-flop type to the register's
+                    # name (u_final.half_sum[0][3]$_DFF_P_). Macro outputs
+                    # carry no such suffix and are matched as cell pins.
+                    instance = name.rsplit("/", 1)[0]
+                    if "$" in instance:
+                        self.registers[instance.split("$", 1)[0]] = name
+                else:
+                    fail(f"unparsed line in {path}: {line.strip()}")
+        if not self.ports or not self.registers or not self.pins:
+            fail(f"{path} lacks ports, registers or pins")
+
+        # Bits of each register group, by the number of its indices
+        self.words, self.vectors = {}, {}
+        for instance in self.registers:
+            match = REGISTER_BITS.match(instance)
+            if not match:
+                continue
+            indices = [int(index) for index in INDEX.findall(match.group(2))]
+            table = {1: self.vectors, 2: self.words}.get(len(indices))
+            if table is not None:
+                table[match.group(1)] = max(table.get(match.group(1), 0), indices[-1] + 1)
+
+    # Synthesis flattens an unpacked array (logic [11:0] candidate [32])
+    # in one of two ways. An array that it keeps as a memory has its
+    # words merged, a power of two elements to a word, with the lowest
+    # address in the low bits (half_sum[0][18] is bit 0 of element 1).
+    # Any other array becomes one vector, with the left-hand element in
+    # the high bits (candidate[383] is bit 11 of element 0). Every array
+    # of the RTL is declared ascending, as [N] or [low:high].
+    def register(self, group, element, offset, width, top):
+        if group in self.words:
+            elements = math.ceil(self.words[group] / width)
+            per_word = 1 << (elements - 1).bit_length()
+            return self.registers.get(f"{group}[{element // per_word}][{element % per_word * width + offset}]")
+        if group in self.vectors:
+            return self.registers.get(f"{group}[{(top - element) * width + offset}]")
+        return None
 
 
-def netlist_pins(scope, bit, ports, registers, pins):
+# Pins that one traced bit names: a port, a register output or a pin of
+# a kit cell that the RTL instantiates
+def netlist_pins(netlist, scope, name, bit, offset, width, tops):
     found = []
-    if not scope and bit in ports:
-        found.append(bit)
-    register = ".".join(scope + [bit])
-    if register in registers:
-        found.append(registers[register])
-    cell_pin = ".".join(scope) + "/" + bit
-    if scope and cell_pin in pins:
+    bit_name = name if bit is None else f"{name}[{bit}]"
+    if not scope and bit_name in netlist.ports:
+        found.append(bit_name)
+
+    element = ELEMENT.match(name)
+    if element:
+        base, index = element.group(1), int(element.group(2))
+        register = netlist.register(".".join(scope + [base]), index, offset, width, tops[(tuple(scope), base)])
+    elif netlist.vectors.get(".".join(scope + [name]), 0) > width:
+        # A state register that synthesis re-encoded has more bits than
+        # the RTL signal, and none of them follows the trace.
+        register = None
+    else:
+        register = netlist.registers.get(".".join(scope + [bit_name]))
+    if register:
+        found.append(register)
+
+    cell_pin = ".".join(scope) + "/" + bit_name
+    if scope and cell_pin in netlist.pins:
         found.append(cell_pin)
     return found
 
@@ -192,14 +250,11 @@ def netlist_pins(scope, bit, ports, registers, pins):
 # ------------------------------------------------------------------
 # Window traces
 # ------------------------------------------------------------------
-def read_header(trace, names):
+def read_header(trace, netlist):
     dut = SCOPE.split("/")
     scope = []
     unit = None
-    signals = {}
-    pins = []
-    seen = set()
-    bits = 0
+    variables = []
     for line in trace:
         tokens = line.split()
         if not tokens:
@@ -218,27 +273,47 @@ def read_header(trace, names):
                 continue
             width, code, name = int(tokens[2]), tokens[3], tokens[4]
             bus = BUS_RANGE.match(tokens[5]) if len(tokens) > 6 else None
-            if bus:
-                msb, lsb = int(bus.group(1)), int(bus.group(2))
-                step = -1 if msb >= lsb else 1
-                names_of_bits = [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
-            elif width == 1:
-                names_of_bits = [name]
-            else:
+            if not bus and width != 1:
                 fail(f"unparsed signal: {line.strip()}")
-            for position, bit in enumerate(names_of_bits):
-                bits += 1
-                for pin in netlist_pins(scope[len(dut):], bit, *names):
-                    if pin in seen:
-                        continue
-                    seen.add(pin)
-                    signals.setdefault(code, (width, []))[1].append((position, len(pins)))
-                    pins.append(pin)
+            variables.append((scope[len(dut):], width, code, name, bus))
         elif tokens[0] == "$enddefinitions":
             break
-    if unit is None or not pins:
-        fail("the bench trace has no timescale or no signal of the netlist")
-    return unit, signals, pins, bits
+    if unit is None:
+        fail("the bench trace has no timescale")
+
+    # Highest index of every traced array
+    tops = {}
+    for scope, _, _, name, _ in variables:
+        element = ELEMENT.match(name)
+        if element:
+            key = (tuple(scope), element.group(1))
+            tops[key] = max(tops.get(key, 0), int(element.group(2)))
+
+    signals = {}
+    pins = []
+    seen = set()
+    bits = repeats = 0
+    for scope, width, code, name, bus in variables:
+        if bus:
+            msb, lsb = int(bus.group(1)), int(bus.group(2))
+            step = -1 if msb >= lsb else 1
+            numbers = list(range(msb, lsb + step, step))
+            low = min(msb, lsb)
+        else:
+            numbers, low = [None], 0
+        for position, bit in enumerate(numbers):
+            bits += 1
+            offset = 0 if bit is None else bit - low
+            for pin in netlist_pins(netlist, scope, name, bit, offset, width, tops):
+                if pin in seen:
+                    repeats += 1
+                    continue
+                seen.add(pin)
+                signals.setdefault(code, (width, []))[1].append((position, len(pins)))
+                pins.append(pin)
+    if not pins:
+        fail("the bench trace names no signal of the netlist")
+    return unit, signals, pins, bits, repeats
 
 
 def codes(count):
@@ -295,9 +370,9 @@ class Window:
 # Each window gets a trace of its own, with one signal for each netlist
 # pin and times counted from the window's start, because read_vcd
 # averages over the whole file.
-def cut_windows(trace_path, bounds, names, out):
+def cut_windows(trace_path, bounds, netlist, out):
     with open(trace_path) as trace:
-        unit, signals, pins, bits = read_header(trace, names)
+        unit, signals, pins, bits, repeats = read_header(trace, netlist)
         codes_of_pins = codes(len(pins))
         windows = [Window(name, round(start * 1e3), round(end * 1e3), pins, codes_of_pins,
                           os.path.join(out, f"{name}.vcd"))
@@ -347,28 +422,40 @@ def cut_windows(trace_path, bounds, names, out):
             if now < window.end:
                 fail(f"the trace ends at {now / 1e3:.2f} ns, inside the {window.name} window")
             window.close()
-    return {window.name: window for window in windows}, pins, bits
+    return {window.name: window for window in windows}, pins, bits, repeats
 
 
 # ------------------------------------------------------------------
 # Power of each window
 # ------------------------------------------------------------------
-def measure(window, out):
+def measure(window, out, database, spef, traced_path, traced_count):
     log = os.path.join(out, f"{window.name}_power.log")
     report = os.path.join(out, f"{window.name}_power.json")
     if os.path.exists(report):
         os.remove(report)
-    openroad(log, VCD=window.path, SCOPE=SCOPE, REPORT=report)
+    openroad(log, database, spef, VCD=window.path, SCOPE=SCOPE, REPORT=report, TRACED=traced_path)
     with open(log) as power_log:
         text = power_log.read()
 
     annotated = re.search(r"^vcd\s+(\d+)$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.M)
+    parasitics = re.search(r"^parasitics (\w+)(?: unannotated_drivers (\d+))?$", text, re.M)
     network = re.search(r"^clock_network nets (\d+) pins (\d+)$", text, re.M)
     roots = re.findall(r"^clock_root (\S+) net (\S+) cap_f (\S+) period_ns (\S+)$", text, re.M)
     gates = re.findall(r"^clock_gate (\S+) density_per_ns (\S+) duty (\S+) origin (\S+)$", text, re.M)
-    if not annotated or not unannotated or not network or not roots or not gates:
-        fail(f"no activity annotation, clock network, root net or root gate in {log}")
+    if not annotated or not unannotated or not parasitics or not network or not roots or not gates:
+        fail(f"no activity annotation, parasitics, clock network, root net or root gate in {log}")
+    if parasitics.group(1) != ("extracted" if spef else "placement"):
+        fail(f"{parasitics.group(1)} parasitics in {log}")
+
+    origins = {group: dict.fromkeys(ORIGINS, 0) for group in PIN_GROUPS}
+    for group, origin, count in re.findall(r"^activity (\S+) (\S+) (\d+)$", text, re.M):
+        if group not in origins or origin not in ORIGINS:
+            fail(f"unparsed activity origin '{group} {origin}' in {log}")
+        origins[group][origin] = int(count)
+    if sum(origins["traced"].values()) != traced_count:
+        fail(f"{sum(origins['traced'].values())} of {traced_count} traced pins found in the netlist, see {log}")
+
     try:
         with open(report) as power_report:
             groups = json.load(power_report)
@@ -383,7 +470,10 @@ def measure(window, out):
     return {
         "annotated": int(annotated.group(1)),
         "pins": int(annotated.group(1)) + int(unannotated.group(1)),
+        "unannotated_drivers": parasitics.group(2),
+        "clock_nets": int(network.group(1)),
         "clock_pins": int(network.group(2)),
+        "origins": origins,
         "power": power,
         "roots": roots,
         "gates": gates,
@@ -395,30 +485,39 @@ def measure(window, out):
 # ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
-def report(windows, results, period_ns):
+def report(windows, results, period_ns, database, spef):
+    parasitics = f"extracted parasitics of {os.path.relpath(spef, ROOT)}" if spef else "placement parasitics"
     print()
-    print(f"Placed power at {CORNER}, placement parasitics, activity of the {RUN} run")
+    print(f"Power of {os.path.relpath(database, ROOT)} at {CORNER}, {parasitics}, activity of the {RUN} run")
+    if spef:
+        print(f"Drivers without extracted parasitics: {results['workload']['unannotated_drivers']}")
     print()
     print(f"{'window':10s} {'start ns':>10s} {'end ns':>10s} {'cycles':>7s} {'changes':>9s} "
-          f"{'pins from trace':>15s} {'clock pins':>10s} {'all pins':>9s}")
+          f"{'clock nets':>10s} {'clock pins':>10s} {'all pins':>9s}")
     for name in WINDOWS:
         window, result = windows[name], results[name]
         cycles = (window.end - window.start) / (period_ns * 1e3)
         print(f"{name:10s} {window.start / 1e3:10.2f} {window.end / 1e3:10.2f} {cycles:7.0f} "
-              f"{window.changes:9d} {result['annotated']:15d} {result['clock_pins']:10d} {result['pins']:9d}")
+              f"{window.changes:9d} {result['clock_nets']:10d} {result['clock_pins']:10d} {result['pins']:9d}")
     print()
-    print(f"{'mW':10s} {'sequential':>11s} {'combinational':>14s} {'clock gates':>12s} {'clock root':>11s} "
+    print(f"{'pins':20s} " + " ".join(f"{label:>10s}" for label in ORIGINS.values()))
+    for name in WINDOWS:
+        for group, label in PIN_GROUPS.items():
+            counts = results[name]["origins"][group]
+            print(f"{name + ' ' + label:20s} " + " ".join(f"{counts[origin]:10d}" for origin in ORIGINS))
+    print()
+    print(f"{'mW':10s} {'sequential':>11s} {'combinational':>14s} {'clock tree':>11s} {'clock port':>11s} "
           f"{'cells':>9s} {'macros':>9s}")
     for name in WINDOWS:
         result = results[name]
         power = result["power"]
         print(f"{name:10s} {power['Sequential']['total']:11.3f} {power['Combinational']['total']:14.3f} "
-              f"{power['Clock']['total']:12.3f} {result['root_mw']:11.3f} {result['cells_mw']:9.3f} "
+              f"{power['Clock']['total']:11.3f} {result['root_mw']:11.3f} {result['cells_mw']:9.3f} "
               f"{power['Macro']['total']:9.3f}")
     print()
     for name in WINDOWS:
         for clock, net, cap, period in results[name]["roots"]:
-            print(f"{name:10s} clock {clock} root net {net} {float(cap) * 1e12:.3f} pF, period {float(period)} ns")
+            print(f"{name:10s} clock {clock} port net {net} {float(cap) * 1e12:.3f} pF, period {float(period)} ns")
         for gate, density, _, origin in results[name]["gates"]:
             print(f"{name:10s} root gate {gate} {float(density) * period_ns:.3f} edges a cycle ({origin})")
     print()
@@ -428,11 +527,17 @@ def report(windows, results, period_ns):
 # Main
 # ------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of the placed block.")
+    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of the routed block.")
+    parser.add_argument("--database", default=DATABASE, help="database with a built clock tree")
+    extraction = parser.add_mutually_exclusive_group()
+    extraction.add_argument("--spef", default=SPEF, help="extracted parasitics of the database")
+    extraction.add_argument("--no-spef", action="store_true", help="estimate parasitics from placement instead")
     parser.add_argument("--windows", help="file of FIGURE lines that replace the window bounds of the run")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "power"), help="output folder")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
+    database = os.path.abspath(arguments.database)
+    spef = None if arguments.no_spef else os.path.abspath(arguments.spef)
     begin = time.monotonic()
 
     for tool in ("verilator", "openroad"):
@@ -441,8 +546,10 @@ def main():
     for variable in ("PDK_ROOT", "FLOW_HOME"):
         if not os.environ.get(variable):
             fail(f"{variable} is not set")
-    if not os.path.isfile(DATABASE):
-        fail(f"{os.path.relpath(DATABASE, ROOT)} is missing, run make place first")
+    if not os.path.isfile(database):
+        fail(f"database {os.path.relpath(database, ROOT)} not found")
+    if spef and not os.path.isfile(spef):
+        fail(f"parasitics {os.path.relpath(spef, ROOT)} not found")
     override = None
     if arguments.windows:
         if not os.path.isfile(arguments.windows):
@@ -465,23 +572,41 @@ def main():
     # Names and window traces
     step = time.monotonic()
     names_path = os.path.join(out, "names.txt")
-    openroad(os.path.join(out, "names.log"), NAMES=names_path)
-    names = read_names(names_path)
-    windows, pins, bits = cut_windows(trace, bounds, names, out)
-    ports, registers, _ = names
-    named_ports = len(ports.intersection(pins))
-    named_registers = len(set(registers.values()).intersection(pins))
-    print(f"traces    {bits} traced bits name {len(pins)} pins: {named_ports} of {len(ports)} ports, "
-          f"{named_registers} of {len(registers)} register outputs, "
+    openroad(os.path.join(out, "names.log"), database, None, NAMES=names_path)
+    netlist = Netlist(names_path)
+    windows, pins, bits, repeats = cut_windows(trace, bounds, netlist, out)
+    named = set(pins)
+    named_ports = len(netlist.ports & named)
+    named_registers = len(set(netlist.registers.values()) & named)
+    register_pct = 100.0 * named_registers / len(netlist.registers)
+    print(f"traces    {bits} traced bits name {len(pins)} pins: {named_ports} of {len(netlist.ports)} ports, "
+          f"{named_registers} of {len(netlist.registers)} register outputs ({register_pct:.1f}%), "
           f"{len(pins) - named_ports - named_registers} kit cell pins ({elapsed(step)})", flush=True)
+
+    # Coverage of the trace
+    unnamed = sorted(instance for instance, pin in netlist.registers.items() if pin not in named)
+    unnamed_path = os.path.join(out, "registers_without_trace.txt")
+    with open(unnamed_path, "w") as unnamed_file:
+        unnamed_file.writelines(f"{instance}\n" for instance in unnamed)
+    if repeats:
+        fail(f"{repeats} traced bits name a netlist pin that another bit names already")
+    if named_ports != len(netlist.ports):
+        fail(f"ports without a trace: {' '.join(sorted(netlist.ports - named))}")
+    if register_pct < REGISTER_FLOOR_PCT:
+        fail(f"{len(unnamed)} register outputs have no trace, see {unnamed_path}")
+
+    traced_path = os.path.join(out, "traced_pins.txt")
+    leaf_pins = [pin for pin in pins if pin not in netlist.ports]
+    with open(traced_path, "w") as traced_file:
+        traced_file.writelines(f"{pin}\n" for pin in leaf_pins)
 
     # Power
     results = {}
     for name in WINDOWS:
         step = time.monotonic()
-        results[name] = measure(windows[name], out)
+        results[name] = measure(windows[name], out, database, spef, traced_path, len(leaf_pins))
         print(f"power     {name} window measured in {elapsed(step)}", flush=True)
-    report(windows, results, period_ns)
+    report(windows, results, period_ns, database, spef)
 
     # Ratio
     full, idle = results["workload"]["cells_mw"], results["idle"]["cells_mw"]
