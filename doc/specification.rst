@@ -470,8 +470,14 @@ tree builder, which would balance them with the flip-flops. After the tree,
 each SRAM gets a chain of three 16x repeaters from its domain's root (the
 echo gate, or the ungated branch for the table SRAM) to a repeater beside its
 clock pin, and each chain head is padded until the macros arrive 0.5 ns ahead
-of the flip-flops' mean latency, within 0.1 ns. ``make clock-report``
-measures latency, skew and the SRAMs' lead on the routed database.
+of the flip-flops' mean latency, within 0.1 ns. Before that, every branch
+whose flip-flops arrive on average more than 0.1 ns before those of the lane
+branch, the largest, gets 16x buffers at its head until it is within reach or
+its latest flip-flop nears the insertion limit. Port budgets count from the
+flip-flops' mean latency, so registers on port paths must be clocked within
+300 ps of it, and any still early get buffers in front of their clock pins.
+``make clock-report`` measures latency, skew and the SRAMs' lead on the
+routed database.
 
 12 Scan
 =======

@@ -328,6 +328,90 @@ proc domain_latency {terms} {
     return [expr {$sum / [llength $terms]}]
 }
 
+proc object_latency {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
+}
+
+# ------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------
+# The tree builder does not balance the gated branches against each
+# other. Each branch whose flip-flops arrive early on average gets one
+# buffer at a time at its head, ahead of every load but the macro
+# branch, until it is within reach of the largest branch or its
+# latest flip-flop nears the insertion limit.
+proc branch_sinks {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clk_macro_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+            foreach next [$inst getITerms] {
+                if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend found {*}[branch_sinks [$next getNet]] }
+            }
+        } elseif {[[$term getMTerm] getSigType] eq "CLOCK"} {
+            lappend found [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        }
+    }
+    return $found
+}
+
+proc branch_figures {pins} {
+    set latencies [lmap pin $pins {object_latency $pin}]
+    return [list [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [tcl::mathfunc::max {*}$latencies]]
+}
+
+set branch_heads [dict create ungated $free_net]
+foreach gate $root_gates {
+    set drive [[lindex [lmap term [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$term isInputSignal] && [string match root_drive* [[$term getInst] getName]] ? $term : [continue]}
+    }] 0] getInst]
+    dict set branch_heads [$gate getName] [[$drive findITerm X] getNet]
+}
+set branch_pins {}
+set largest 0
+dict for {branch head} $branch_heads {
+    dict set branch_pins $branch [branch_sinks $head]
+    if {[llength [dict get $branch_pins $branch]] > $largest} {
+        set largest [llength [dict get $branch_pins $branch]]
+        set target [lindex [branch_figures [dict get $branch_pins $branch]] 0]
+    }
+}
+puts [format "branch balance target %.3f ns" $target]
+
+dict for {branch head} $branch_heads {
+    set pins [dict get $branch_pins $branch]
+    lassign [[[lindex [lmap term [$head getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst] getLocation] x y
+    set pads 0
+    lassign [branch_figures $pins] mean latest
+    while {$mean < $target - $balance_window_ns && $latest + $balance_step_ns < $insertion_limit_ns - $insertion_margin_ns} {
+        set loads {}
+        foreach term [$head getITerms] {
+            if {[$term isInputSignal] && ![string match clk_macro_* [[$term getInst] getName]]} {
+                lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            }
+        }
+        insert_buffer -net [$head getName] -load_pins $loads -buffer_cell $trunk_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4 * ($pads + 1)}]] \
+            -buffer_name balance -net_name balance_net
+        set head [[lindex [lmap term [$head getITerms] {
+            expr {[$term isInputSignal] && [string match balance* [[$term getInst] getName]] ? $term : [continue]}
+        }] end] getInst]
+        set head [[$head findITerm X] getNet]
+        estimate_parasitics -placement
+        incr pads
+        lassign [branch_figures $pins] mean latest
+    }
+    puts [format "branch %s: %d flip-flops, %d balance buffers, mean %.3f ns, latest %.3f ns" \
+        $branch [llength $pins] $pads $mean $latest]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # A domain whose macros arrive too early gets one more buffer at the
 # head of its branch at a time, measured again after each.
 set flop_mean [mean_clock_arrival clk]
@@ -388,12 +472,6 @@ proc port_registers {net input} {
         }
     }
     return $found
-}
-
-proc object_latency {pin} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    return [sta::time_sta_ui [lindex [dict values [lindex [dict values $times] 0]] 0]]
 }
 
 set port_groups {}

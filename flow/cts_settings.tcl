@@ -39,6 +39,13 @@ set macro_tap_tolerance_ns  0.1
 set clock_estimate_layer    Metal4
 
 # ------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------
+set balance_window_ns       0.10
+set balance_step_ns         0.15
+set insertion_margin_ns     0.05
+
+# ------------------------------------------------------------------
 # Registers on port paths
 # ------------------------------------------------------------------
 # Sign-off holds them within 300 ps of the flip-flops' mean latency
