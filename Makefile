@@ -255,9 +255,9 @@ power-idle-bad: $(BUILD)/final.odb $(BUILD)/final.spef
 	    echo "idle_power.py passed an idle window inside the firing"; exit 1; fi
 	grep "^FAIL ratio" build/power/bad.log
 
-# Placed block coloured by unit, for the README
-picture: $(BUILD)/place.odb
-	openroad -python -exit -no_init flow/layout_picture.py $< doc/images/placed.png
+# Routed block coloured by unit, for the README
+picture: $(BUILD)/final.odb
+	openroad -python -exit -no_init flow/layout_picture.py $< doc/images/routed.png
 
 # Landing checks: model, bench and mutants, flow to placement, early sign-off
 ci:
@@ -278,7 +278,7 @@ signoff: gds views | $(LOGS)
 	    if $(MAKE) --no-print-directory $$check > $(LOGS)/signoff_$$check.log 2>&1; then echo "$$check: pass"; \
 	    else echo "$$check: FAIL"; failed="$$failed $$check"; fi; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 include flow/views.mk

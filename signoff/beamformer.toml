@@ -5,10 +5,14 @@
 include = ["signoff/beamformer.limits.toml", "signoff/beamformer.sources.toml"]
 design  = "design.json"
 
+# The flow's build folder; a run in another one is judged with -D build=FOLDER
+[vars]
+build = "build/beamformer"
+
 [files]
-synth = "build/beamformer/synth.v"
-odb   = "build/beamformer/final.odb"
-gds   = "build/beamformer/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
