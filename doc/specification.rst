@@ -547,16 +547,17 @@ few hundred cells.
 
 The RTL is frozen at commit ba895fa, the last change to ``rtl/``, after the
 coverage and mutant runs of the bench at commit f4ae9f8. Later RTL changes
-need a reason from a report, a review or a failing test. The frozen netlist
-(run trial-9) holds 1.391 mm² of standard cells with every flip-flop counted
-as ``sg13g2_sdfrbpq_1``, 0.1% above the 1.39 mm² of run trial-5 from which
-the outline was first derived, and the macros add
+need a reason from a report, a review or a failing test. The outline was
+derived from the netlist of run trial-5, which holds 1.39 mm² of standard
+cells with every flip-flop counted as ``sg13g2_sdfrbpq_1``, and the macros add
 8 × 784.48 µm × 118.78 µm = 0.745 mm². At 54% the core needs
-(1.391 + 0.745) / 0.54 = 3.956 mm², so with a width of 1.5 times the height it
+(1.39 + 0.745) / 0.54 = 3.954 mm², so with a width of 1.5 times the height it
 is about 1,624 µm high and 2,436 µm wide. On the row and site grid the core is
-2,437.9 µm × 1,625.4 µm, inside a die of 2,472.1 µm × 1,648.1 µm, and the
-frozen netlist fills 53.9% of it entering placement. This is the fixed
-outline of the block. The two
+2,437.9 µm × 1,625.4 µm, inside a die of 2,472.1 µm × 1,648.1 µm. The frozen
+netlist (run trial-9) holds 1.381 mm² and fills 53.7% of this core entering
+placement, as ``tests/check_floorplan.py`` measures in CI. A core derived from
+it would be 0.5% smaller in area, so the outline stands as the fixed outline
+of the block. The two
 macro rows of a bank with their 70 µm channel take 307.6 µm, which leaves a
 middle band of 1,010.3 µm, and two macros in a row leave a central gap of
 869 µm.
