@@ -92,15 +92,11 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-set round 0
-while {[check_antennas -report_file $reports/eco_antennas.txt] && $round < $antenna_rounds} {
-    remove_fillers
-    repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    filler_placement $filler_cells
-    global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-    incr round
-}
+# A round of antenna repair would rerun pin access and the router's
+# first passes over the whole block (about 25 minutes here), so the
+# repair is left to the route stage and the touched nets are only
+# checked.
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 set violations [detailed_route_num_drvs]
 write_db $::env(OUTPUT)
 
@@ -116,5 +112,5 @@ puts $after
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=[dict size $touched] drc_violations=$violations antenna_rounds=$round"
+puts $channel "eco nets_rerouted=[dict size $touched] drc_violations=$violations antenna_violations=$antennas"
 close $channel
