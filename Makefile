@@ -150,14 +150,20 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(
 
 # Layout stream of the final DEF with the kit's cell and SRAM layouts.
 # The layer properties name the LEF files relative to the DEF's folder.
+# The SRAM LEF also holds bit-kit cells without layout that the block
+# never places, and the DEF's placement blockages have no layer, so those
+# two messages are allowed and any other stops the stage.
+GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_ALLOWED     := Matches GDS_ALLOW_EMPTY|No mapping for purpose .BLOCKAGE.
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(SIGS)/gds.sig | $(LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(BUILD)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD) --map-files $(LAYER_MAP)
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
-	if grep -i "warning\|error" $(LOGS)/gds.log; then echo "layout stream reported the lines above"; exit 1; fi
+	if grep -i "warning\|error" $(LOGS)/gds.log | grep -v -E "$(GDS_ALLOWED)"; then \
+	    echo "layout stream reported the lines above"; exit 1; fi
 
 # Scan chains stitched by placement on a copy of the placed database
 scan: $(BUILD)/scan.odb
@@ -191,7 +197,7 @@ clock-report-cts: $(BUILD)/cts.odb | $(LOGS) $(REPORTS)
 	INPUT=$< SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_cts.log
 
 # The report must reject a limit that is not a plain number.
-clock-report-bad: $(BUILD)/cts.odb | $(LOGS) $(REPORTS)
+clock-report-bad: $(BUILD)/final.odb | $(LOGS) $(REPORTS)
 	if INPUT=$< SDC=$(SDC_FUNC) LIMITS=tests/cases/clock/unit_in_limit.tcl $(OPENROAD) flow/clock_report.tcl \
 	    > $(LOGS)/clock_report_bad.log 2>&1; then \
 	    echo "clock_report.tcl passed a limit with a unit"; exit 1; fi
