@@ -125,6 +125,15 @@ for row in rows.values():
             raise SystemExit(f"{inst.getName()} lies outside the core")
 
 # ------------------------------------------------------------------
+# Rows at the macros
+# ------------------------------------------------------------------
+# Rows under a macro would carry their Metal1 rails across its own
+# Metal1, so every row is cut at the macros, with a halo of one row
+# above and below, since a shared rail reaches into the next row.
+design.evalTclString("cut_rows -halo_width_x {} -halo_width_y {}".format(
+    settings.number("row_halo_x_um"), row_height / dbu))
+
+# ------------------------------------------------------------------
 # Channel blockages
 # ------------------------------------------------------------------
 # Wrapper logic stays in a strip against the outer row's pins, and a
