@@ -9,9 +9,10 @@ Flow Runs
 Every run below was made with ``make`` on 8 threads at the slow corner
 (1.08 V, 125 C) with ideal clocks, scan flip-flops swapped in, clock gates,
 5% derates and the specification's uncertainty. WNS and TNS are placed setup
-figures, and hold is the placed hold with ideal clocks, except in run cts-1,
-where both follow the clock tree and its repair. Overflow is the global
-route total. No run has reached detailed route, so no DRC figure exists yet.
+figures, and hold is the placed hold with ideal clocks, except in the cts
+runs, where both follow the clock tree and its repair, and in run final-1,
+where they are sign-off's worst figures over every corner after extraction.
+Overflow is the global route total and DRC the detailed router's count.
 Area is the logic-cell count of the synthesized netlist and the core
 utilization after placement. A record of each run that decided something is
 in the file of its name.
@@ -30,6 +31,10 @@ trial-7     d876f85   groute       −0.600    −16.260    −0.71     0       
 trial-8     ba895fa   groute       −0.539    −7.480     −0.71     0         .    64,479 cells, 59.7%
 trial-9     28e8105   groute       −0.010    −0.010     −0.71     0         .    64,479 cells, 60%
 cts-1       trial-9   clock tree   0.000     0.000      −0.187    .         .    937 hold buffers
+cts-2       f832ef6   clock tree   0.000     0.000      0.000     .         .    1,102 hold buffers
+cts-3       30fc79b   clock tree   0.000     0.000      0.000     .         .    563 hold buffers
+final-1     30fc79b   routed       −0.014    −0.014     −0.212    0         0    62% placed, 6.42 m wire
+trial-10    9f31cb5   placement    0.000     0.000      .         .         .    64,479 cells, 59.7%
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -37,3 +42,7 @@ Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
 netlist (core 2,437.9 µm × 1,625.4 µm). Run trial-4 is described in the
 record of trial-3, and trial-8 in the record of trial-7. The early bring-up
 runs of the flow on RTL that was still being written are not listed.
+
+Run trial-10 places the frozen netlist on the floorplan whose rows are cut at
+the SRAMs, the fix for the rail contacts that LVS found in run final-1
+(``make place``, 8 threads). It has not been routed yet.

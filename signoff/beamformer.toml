@@ -45,6 +45,20 @@ modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Scan ports in functional mode, where scan_en holds them idle, with a
+# quarter of their clock's period
+[[timing.port]]
+name      = ["scan_in[9]", "scan_out[9]"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.88]
+output_ns = [0.0, 1.88]
+
 # ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------

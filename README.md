@@ -7,88 +7,114 @@ keeps 256 samples of every element in seven SRAMs, and forms six beams per
 firing by windowed delays, linear interpolation and exact weighted sums. One
 beam sample leaves on a 32-bit stream in every cycle while the gates are open,
 and an AHB-Lite slave loads the delay tables, gates and weights. The design is
-specified in `doc/specification.rst` and `doc/interface.rst`.
+specified in `doc/specification.rst` and `doc/interface.rst`, and chip
+integration is described in `doc/integration.rst`.
 
-![Placed block of run trial-9](doc/images/placed.png)
+![Routed block of run final-1](doc/images/routed.png)
 
-The picture shows run trial-9 after placement: the macros in grey, the four row
-groups in red, orange, green and blue, the echo buffer in purple, the table in
-magenta, the frame sequencer in cyan and the AHB side in brown. It is made by
-`flow/layout_picture.py` (`make picture`).
+The picture shows the final database of run final-1: the macros in grey, the
+four row groups in red, orange, green and blue, the echo buffer in purple, the
+table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
+repair and other cells in light grey. It is made by `flow/layout_picture.py`
+(`make picture`).
 
 ## Status
 
-The block is **not signed off**. The flow reaches global route and a first
-clock tree (`make cts`), and detailed route, GDS, the hand-off views and the
-full `signoff` run are still to come. The figures below are from runs on commit `28e8105` and its
-parents, recorded in `runs/runs.rst`.
+The block is **not signed off**. The flow now runs from RTL to a routed GDS at full
+size, and the first full `signoff` run on it (run final-1, `runs/final-1.rst`)
+ends open, with the misses below in `signoff/pending`. The routed database of
+run final-1 comes from `make route` with the tree of run cts-3; the `eco` stage
+after it stopped with a router error, so the block was finished without
+repair after routing, and `make signoff` stops at that stage until it is
+fixed. The hand-off views (`make views`) were built from that database. The
+RTL is frozen at commit `ba895fa`, and the outline
+(core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm, width 1.5 times the
+height) is derived in section 13.3 of the specification from the measured
+starting utilization.
 
 The targets of the specification against the measured results are listed
-below.
+below. Runs are recorded in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Beam samples per cycle | 1.0 | 1.0 | bench `workload` | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, coverage passed, mutants passed | `signoff --only` in CI | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | `signoff --only` in CI | met |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-1 | met |
+| Netlist against RTL | proved or simulated equal | 622 of 14,201 registers unmatched or different | final-1 | open |
 | Placed setup WNS, slow corner, ideal clocks | at least −0.376 ns (5% of 7.52 ns) | −0.010 ns, one endpoint | trial-9 | met |
-| Setup at 7.52 ns after routing, every corner | no negative slack | not measured | | open |
-| Hold, 50 ps uncertainty, slow and fast | no negative slack | −0.187 ns at the echo SRAM address pins after the clock tree and hold repair, slow corner | cts-1 | open |
-| Die aspect | width 1.5 × height | 1.5000 (2,472.1 × 1,648.1 µm) | trial-9 | met |
-| Starting utilization | 54% | 53.7% entering placement, 59.7% placed | trial-9 | met |
-| Global route overflow in the macro channels | none | 0 | trial-9 | met |
-| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated, TopMetal2 empty | trial-9 | met |
+| Setup after routing, every corner and mode | no negative slack | −0.014 ns on one endpoint, slow corner, func | final-1 | open |
+| Hold and removal, every corner and mode | no negative slack | hold −0.212 ns (slow), −0.200 ns (typical), −0.184 ns (fast); removal −0.097 ns in shift mode | final-1 | open |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.599 ns max, 2.221 ns mean, skew 0.945 ns | final-1, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops | about 0.5 ns | 0.410 to 0.473 ns | final-1, `make clock-report` | met |
+| Clock-pin slew, typical corner | at most 150 ps | 186 ps on 8 of 14,267 pins | final-1 | open |
+| Slew and capacitance limits | none over | 71 pins over slew, 91 over capacitance, all at SRAM data pins | final-1 | open |
+| Scan shift through every chain of the routed netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-1, `make scan-shift` | met |
+| Four-state reset simulation | no control output unknown after reset | pass | synthesized netlist, `make reset-check` | met |
+| Die aspect | width 1.5 × height | 1.5000 (2,472.1 × 1,648.1 µm) | final-1 | met |
+| Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
+| Routing and antennas | no router violation, no antenna violation | 0 and 0 | final-1 | met |
+| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated, TopMetal2 empty | final-1 | met |
+| Static IR drop per rail | under 3% | VDD 0.08% (0.96 mV), VSS 0.30% (3.57 mV), from the 704 and 726 TopMetal2 feed points | final-1 | met |
+| DRC | no marker | 1,714 markers in the rule sets finished so far, all at SRAM edges (NW.b1 1,088, LU.a 518, NBL 106, Cnt.c 2); metal rules still running when this was written | final-1 | open |
+| LVS | every pin on its net | 250,688 contacts of core rails with SRAM Metal1 | final-1 | open |
+| Idle standard-cell power | at most 15% of full load | 6.36% (13.60 of 213.88 mW, typical corner, extracted) | final-1, `make power-idle` | met |
 | Cell count | about 32,000 (plan) | 64,479 logic cells | trial-9 | missed, planned size moved to the measurement |
-| Static IR drop per rail | under 3% | not measured | | open |
-| Clock insertion delay, slow corner | under 2.7 ns | 3.283 ns max, 2.401 ns mean, SRAMs 0.0 to 0.34 ns early against 0.5 ns | cts-1 | missed, first attempt |
-| Idle standard-cell power | at most 15% of full load | 5.6% (10.7 of 192.2 mW, typical corner, placement parasitics, no clock tree) | trial-9, `make power-idle` | met at placement, open at sign-off |
 
-Closed: the specification and review table, the bit-exact model with its
-vectors, the full RTL at E = 6, the testbench with 12 runs (coverage and
-mutant bars met), the constraints of both modes, and the flow through global
-route on an outline derived from the measured netlist.
+The main open items and their causes, from `runs/final-1.rst`:
 
-Four mutants of the last CI draw survive within the bars: the table SRAM's
-read enable stuck at 1 (a write then also reads, and the capture is not used),
-the reset of a slice's hold flag and the restart term of its advance enable
-(both act only before frame −12, whose samples leave every window before
-frame 0 at E = 6), and an inverted load of the AHB holding registers, for
-which no test from the specification was found.
+- The core rows ran under the SRAMs, so the Metal1 rails crossed them and
+  touched their own Metal1 (LVS). The floorplan now cuts the rows at the
+  macros (run trial-10, placed with 0.000 ns of setup slack), which is not
+  yet routed.
+- The outer rows' capture registers were placed in the middle band, about
+  350 µm from the SRAM outputs, which then drive up to 341 fF against 64 fF,
+  and hold-repair delay cells drive SRAM data inputs over long wires.
+- Hold and removal misses wait for the `eco` stage, whose detailed route
+  stopped on a diagonal jog that the route stage's router left at an off-grid
+  SRAM pin (DRT-1010).
+- 622 registers of the final netlist have no partner of the same name in the
+  RTL or differ from it; the cause is not found yet.
 
-Open, each listed in `signoff/pending`: everything that needs a routed
-database (clock tree, routing, parasitics, timing at every corner, power and
-IR drop, DRC, LVS, gate simulation of the final netlist, equivalence,
-crossings), scan chains in the routed layout, the idle power figure on the
-final netlist, and the hand-off views. Ten chains (nine of 1,573 or 1,574
-`clk` flip-flops and one of 104 `hclk` flip-flops) are stitched by
-placement on a copy of the placed database, and the scan shift simulation
-flushes a pattern through every chain (`make scan-shift`) and fails on a cut
-chain (`make scan-shift-bad`); no later stage takes the chains yet. The four-state reset simulation of the
-synthesized netlist (`make reset-check`, Icarus, every flip-flop starting at
-X) passes, and fails as it must on a netlist whose `beam_valid` flip-flop has
-an open reset (`make reset-check-bad`). The row groups are
-placed without regions, so they do not yet form the plan's 2 × 2 array.
+Four mutants of the CI draw survive within the bars. Each changes no output
+of the block, as far as the bench and a reading of the RTL show: the table
+SRAM's read enable stuck at 1 (a write then also reads, and that capture is
+never used), the reset of a slice's hold flag and the restart term of its
+advance enable (both act only before the start phase refills every window),
+and an inverted load of the AHB address holding register (no new address can
+reach it while a request is up).
 
 ## Using the repository
 
 The test command is `make ci` (called by `.ci/run`). It runs the model's
-self-test, `signoff run --only lock,design,bench,mutants`, the flow from
-synthesis through placement with the floorplan and shift-mode checks (and the
-floorplan check on a bad input, which must fail), and `signoff run --early` on
-the placed database. It ends with a line `ci: N passed, N failed`.
+self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow
+from synthesis through placement with the floorplan and shift-mode checks (and
+the floorplan check on a bad input, which must fail), and `signoff run
+--early` on the globally placed database. It ends with a line
+`ci: N passed, N failed`. A clean-clone run took 16 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make groute`,
-`make cts` and `make picture`, and the own checks `make clock-report`,
-`make reset-check` and `make power-idle` (each with a `-bad` twin that must
-see the check fail on a bad input). Each stage saves its database in `build/beamformer/` and runs
-again only when the content of its inputs changes. `python3
-model/generate_vectors.py` rebuilds `tests/cases/`, and `tb/run_bench.sh` runs
-the testbench with Verilator outside `signoff`.
+`make signoff` rebuilds every stage from synthesis to GDS and the hand-off
+views, runs every own check and its bad-input twin, and then `signoff run`
+with `--record`. It takes hours and runs outside CI. The stages are `synth`,
+`floorplan`, `global-place`, `place`, `scan`, `cts`, `route`, `eco`, `finish`
+and `gds`; each saves its database in `build/beamformer/` (another folder with
+`BUILD=`) and runs again only when the content of its inputs changes. `make
+views` writes the hand-off views to `build/beamformer/views/`: GDS, abstract
+LEF, Liberty for the slow, typical and fast corners, the netlist with and
+without supplies, SPEF and SDC.
+
+The own checks are `make check-floorplan`, `scan-shift`, `reset-check`,
+`clock-report`, `power-idle` and `views-bad`, each but the last with a `-bad`
+twin that must see the check fail on a bad input, and `make power-sources`
+regenerates the IR-drop feed points in `signoff/beamformer.sources.toml`.
+`python3 model/generate_vectors.py` rebuilds `tests/cases/`, and
+`tb/run_bench.sh` runs the testbench with Verilator outside `signoff`.
 
 Required tools:
 
 - `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml`
 - OpenROAD with its Python, and the IHP SG13G2 platform files of OpenROAD-flow-scripts in `$FLOW_HOME`
 - Yosys with `read_slang`, Verilator 5 and Icarus Verilog
+- KLayout with its Python module (`$PYTHON_EXE`) for the layout stream
 - the IHP SG13G2 kit in `$PDK_ROOT`
 - Python 3.11 (standard library only)
 
@@ -99,9 +125,9 @@ Required tools:
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench and its run script |
 | `model/` | bit-exact Python model and vector generator |
-| `tests/` | model self-test, vectors, floorplan check, CI script |
+| `tests/` | model self-test, vectors, own checks, CI script |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | synthesis, floorplan, power grid, placement and global route |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface and design review |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and views |
+| `signoff/` | sign-off configuration, locked limits, IR-drop feed points and pending items |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table and records of the flow runs |
