@@ -47,7 +47,8 @@ buffers its guides did not cover. No ECO result exists yet.
 3 Sign-off
 ==========
 
-Every check but drc finished within 35 minutes on 6 cores. Their results are
+Every check but drc finished within 35 minutes on 6 cores, and drc ran for
+over 70 minutes. Their results are
 listed below by check.
 
 =============  ========  ==================================================================
@@ -84,9 +85,9 @@ sdc            open      scan ports had no functional budget in the configuratio
 exceptions     pass      every exception has a reason and matches paths
 constrained    pass      check_setup clean, crossings bounded
 lvs            open      250,688 contacts of core rails with SRAM Metal1
-drc            open      front-end, well and two extra rule sets finished: 1,714 markers,
-                         all at SRAM edges (NW.b1 1,088, LU.a 518, NBL.b/c/d 106, Cnt.c 2);
-                         the back-end and three extra sets had not finished after an hour
+drc            open      160,278 markers, every one inside or at an SRAM: M1.b 112,978,
+                         M1.e 45,586, NW.b1 1,088, LU.a 518, NBL.b/c/d 106, Cnt.c 2;
+                         one of the six extra rule sets had not finished after 70 minutes
 =============  ========  ==================================================================
 
 The run ended before its pending list was brought up to date, so the checks
@@ -124,7 +125,8 @@ Check                             Result
 
 The core rows run the full width of the core, under the SRAMs too, so the
 Metal1 rails that follow them cross every SRAM and touch its own Metal1. LVS
-counts 250,688 such contacts. The floorplan now cuts the rows at the macros,
+counts 250,688 such contacts, and DRC finds all its Metal1 spacing markers
+there. The floorplan now cuts the rows at the macros,
 with a halo of one row, before the grid is built (commit 9f31cb5, run
 trial-10), which has not been routed yet.
 

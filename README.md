@@ -55,7 +55,7 @@ below. Runs are recorded in `runs/runs.rst`.
 | Routing and antennas | no router violation, no antenna violation | 0 and 0 | final-1 | met |
 | Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated, TopMetal2 empty | final-1 | met |
 | Static IR drop per rail | under 3% | VDD 0.08% (0.96 mV), VSS 0.30% (3.57 mV), from the 704 and 726 TopMetal2 feed points | final-1 | met |
-| DRC | no marker | 1,714 markers in the rule sets finished so far, all at SRAM edges (NW.b1 1,088, LU.a 518, NBL 106, Cnt.c 2); metal rules still running when this was written | final-1 | open |
+| DRC | no marker | 160,278 markers, every one inside or at an SRAM (M1.b 112,978, M1.e 45,586, NW.b1 1,088, LU.a 518, NBL 106, Cnt.c 2); one extra rule set unfinished | final-1 | open |
 | LVS | every pin on its net | 250,688 contacts of core rails with SRAM Metal1 | final-1 | open |
 | Idle standard-cell power | at most 15% of full load | 6.36% (13.60 of 213.88 mW, typical corner, extracted) | final-1, `make power-idle` | met |
 | Cell count | about 32,000 (plan) | 64,479 logic cells | trial-9 | missed, planned size moved to the measurement |
@@ -63,9 +63,9 @@ below. Runs are recorded in `runs/runs.rst`.
 The main open items and their causes, from `runs/final-1.rst`:
 
 - The core rows ran under the SRAMs, so the Metal1 rails crossed them and
-  touched their own Metal1 (LVS). The floorplan now cuts the rows at the
-  macros (run trial-10, placed with 0.000 ns of setup slack), which is not
-  yet routed.
+  touched their own Metal1 (LVS), and every DRC marker lies inside or at an
+  SRAM. The floorplan now cuts the rows at the macros (run trial-10, placed
+  with 0.000 ns of setup slack), which is not yet routed.
 - The outer rows' capture registers were placed in the middle band, about
   350 µm from the SRAM outputs, which then drive up to 341 fF against 64 fF,
   and hold-repair delay cells drive SRAM data inputs over long wires.
