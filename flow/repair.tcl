@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# repair.tcl    electrical and timing repair at two corners
+# repair.tcl    repair at two corners, and routing with antenna rounds
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
@@ -72,4 +72,40 @@ proc repair_block {setup_margin hold_margin} {
     repair_design
     puts "repair: $count buffers at SRAM pins"
     return $count
+}
+
+# ------------------------------------------------------------------
+# Routing shared by the route and eco stages
+# ------------------------------------------------------------------
+# Global route with its congestion report; any overflow, or a report
+# without the total, stops the stage.
+proc global_route_checked {report} {
+    utl::teeStringBegin
+    global_route -congestion_report_file $report -verbose
+    set messages [utl::teeStringEnd]
+    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+        error "no overflow figure in the global route report $report"
+    }
+    if {$overflow > 0} {
+        error "global route overflow $overflow ($report)"
+    }
+    return $overflow
+}
+
+# Detailed route, then rounds of antenna repair, each of which reroutes
+# the nets it touched. Returns the number of rounds.
+proc detailed_route_with_antennas {drc_report antenna_report} {
+    global antenna_iterations antenna_ratio_margin antenna_rounds filler_cells
+    set arguments [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 10]
+    detailed_route {*}$arguments
+    set round 0
+    while {[check_antennas -report_file $antenna_report] && $round < $antenna_rounds} {
+        remove_fillers
+        repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+        filler_placement $filler_cells
+        global_connect
+        detailed_route {*}$arguments
+        incr round
+    }
+    return $round
 }

@@ -75,15 +75,7 @@ check_placement -verbose
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
-utl::teeStringBegin
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-set route_messages [utl::teeStringEnd]
-if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow]} {
-    error "no overflow figure in the global route report"
-}
-if {$overflow > 0} {
-    error "global route overflow $overflow"
-}
+set overflow [global_route_checked $reports/route_congestion.rpt]
 
 # ------------------------------------------------------------------
 # Timing on routed estimates
@@ -116,15 +108,7 @@ set macro_buffers [repair_block $route_setup_margin_ns $route_hold_margin_ns]
 detailed_placement
 check_placement -verbose
 global_connect
-utl::teeStringBegin
-global_route -congestion_report_file $reports/route_congestion_repair.rpt -verbose
-set route_messages [utl::teeStringEnd]
-if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow]} {
-    error "no overflow figure in the second global route report"
-}
-if {$overflow > 0} {
-    error "global route overflow $overflow after repair"
-}
+set overflow [global_route_checked $reports/route_congestion_repair.rpt]
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/route_repaired_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/route_repaired_paths.txt
@@ -152,19 +136,7 @@ check_placement -verbose
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
-set route_arguments [list -output_drc $reports/route_drc.rpt -verbose 1 -drc_report_iter_step 10]
-detailed_route {*}$route_arguments
-
-# Each round of antenna repair reroutes the nets it touched
-set round 0
-while {[check_antennas -report_file $reports/route_antennas.txt] && $round < $antenna_rounds} {
-    remove_fillers
-    repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    filler_placement $filler_cells
-    global_connect
-    detailed_route {*}$route_arguments
-    incr round
-}
+set round [detailed_route_with_antennas $reports/route_drc.rpt $reports/route_antennas.txt]
 
 utl::teeStringBegin
 check_antennas -report_file $reports/route_antennas.txt

@@ -19,7 +19,7 @@ set clock_estimate_layer    Metal4
 set diode_cell              sg13g2_antennanp
 set diode_offset_um         4.0
 set antenna_iterations      5
-set antenna_ratio_margin    20
+set antenna_ratio_margin    30
 set antenna_rounds          3
 
 # ------------------------------------------------------------------
