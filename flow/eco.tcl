@@ -2,10 +2,8 @@
 # eco.tcl    two-corner timing repair on the routed beamformer
 # ------------------------------------------------------------------
 # The route stage repairs both corners on placement estimates. What the
-# extracted wires still miss is repaired here: cells that the repair
-# leaves alone stay where they are, and only the nets whose pins changed
-# or moved are routed again. A block with nothing to repair passes
-# through unchanged.
+# extracted wires still miss is repaired here, and the block is routed
+# again. A block with nothing to repair passes through unchanged.
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/checked_read.tcl
 source [file dirname [info script]]/route_settings.tcl
@@ -82,98 +80,37 @@ if {$before_misses == 0} {
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-proc net_pins {net} {
-    return [lsort [lmap term [$net getITerms] {
-        string cat [[$term getInst] getName] / [[$term getMTerm] getName]
-    }]]
-}
-
 remove_fillers
-set locations {}
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-set connections {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set connections [$net getName] [net_pins $net]
-}
-
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns]
-
-# Only new and resized cells are legalized. In trial eco-3 the detailed
-# placement moved 2,677 routed cells, and the router then met 939,231
-# violations around them.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $locations $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $locations $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-
-# Every net on a new, moved or resized cell loses its wires
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq $now} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-# So does every net whose pins changed: a removed buffer merges two nets
-# and their wires.
-set changed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    if {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne [net_pins $net]} {
-        dict set touched [$net getName] $net
-        incr changed
-    }
-}
-
-# A fresh detailed router misreads a wire whose path turns onto a point
-# with an extension, which it writes at the off-grid SRAM pins and the
-# ports, and stops on a non-orthogonal segment (DRT-1010, run final-1).
-# Every such wire is routed again on its guides.
-proc extended_wire {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$op == $::odb::dbWireDecoder_POINT_EXT} { return 1 }
-    }
-    return 0
-}
-set extended 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    if {[$net getWire] ne "NULL" && [extended_wire [$net getWire]]} {
-        dict set touched [$net getName] $net
-        incr extended
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-set rerouted [dict size $touched]
-puts "eco: $rerouted nets to route again, $changed with changed pins, $extended with extension points, [llength $locked] cells locked"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_connect
 
 # ------------------------------------------------------------------
-# Detailed route of the touched nets, with antenna rounds
+# Route again
 # ------------------------------------------------------------------
+# A fresh detailed router cannot take this block's own routing back. It
+# stopped on non-orthogonal segments (DRT-1010) that it made from its
+# own wiring at the off-grid SRAM pins and ports, whose paths start at
+# points with an extension (run final-1). With those wires rerouted it
+# still met 939,231 violations in its first pass around the repaired
+# cells (trial eco-3), and with every cell that the repair left alone
+# locked in place 256,130 at 30% of that pass, where the route stage
+# meets 2,596 (trial eco-6). Every signal wire is therefore routed
+# again, as the route stage routes it. The incremental global route,
+# which keeps the old guides, overflowed in antenna repair (trial eco-4).
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+global_route_checked $reports/eco_congestion.rpt
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -195,5 +132,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted changed_pins=$changed extended_wires=$extended cells_locked=[llength $locked] macro_buffers=$macro_buffers antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
 close $channel

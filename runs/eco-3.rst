@@ -78,7 +78,20 @@ route and antenna repair passed, and its first detailed pass stood at
 8,585 violations at 90%, where the route stage's first pass of run final-1
 stood at 8,586. Trial eco-5 was still routing when this record was written.
 
-4 Change
+4 Cells locked in place
+=======================
+
+Trial eco-6 (``flow/eco.tcl`` of commit adccfaf, 6 threads, on the same
+route database) repeated eco-3's form with every cell that the repair
+left alone locked during the detailed placement, so that only new and
+resized cells moved. It rerouted 4,692 nets: those on new or resized
+cells, 4 with changed pins and 2,839 with extension points; 95,836 cells
+stayed locked. The first detailed pass stood at 256,130 violations at
+30%, where the route stage of run route-4 stood at 2,596, and the trial
+was stopped. Moved cells are therefore not what makes the router lose
+the existing wiring, and the stage routes every signal wire again.
+
+5 Change
 ========
 
 The eco stage now repairs on extracted wires, destroys every signal wire,

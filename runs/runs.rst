@@ -37,8 +37,9 @@ final-1     30fc79b   routed       −0.014    −0.014     −0.212    0       
 trial-10    9f31cb5   placement    0.000     0.000      .         .         .    64,479 cells, 59.7%
 route-2     87214e9   groute       −0.178    −0.483     −0.119    0         0    6.41 m wire, not saved
 eco-3       final-1   eco trial    −0.031    .          −0.256    .         .    939,231 in first pass
-eco-5       fb37ae7   eco trial    −0.031    .          −0.256    0         .    full reroute, running
-route-3     3daf0bb   groute       −0.463    −0.993     −0.167    0         .    65,075 cells, running
+eco-5       fb37ae7   eco trial    −0.031    .          −0.256    0         .    full reroute, ended early
+route-3     3daf0bb   groute       −0.463    −0.993     −0.167    0         .    65,075 cells, ended early
+eco-6       adccfaf   eco trial    −0.031    .          −0.256    .         .    256,130 at 30% of pass
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -63,4 +64,8 @@ registers that the netlist-against-RTL check asked for (commit 9ad1c2d),
 with the repair at both corners before detailed routing. Its figures are
 those of the first global route at the slow and fast corners, before that
 repair. After it, the second global route read setup −0.403 ns and hold
-−0.150 ns, and the first detailed route converged to no violation.
+−0.150 ns, and the first detailed route converged to no violation. Run
+route-3 and trial eco-5 were ended by the end of the working session, in
+the antenna rounds and in the first detailed pass, and left no database.
+Trial eco-6 locked every cell that the repair left alone and rerouted only
+the touched nets; its router lost the existing wiring as eco-3's did.
