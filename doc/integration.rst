@@ -133,10 +133,10 @@ Port         Edge   Provided by the chip
 The ``clk`` tree is rooted at the centre of the block and fed from the south
 pin. Its insertion delay target and the early tap of the SRAM clock pins are
 set in the specification, section 11, so that the block balances with the
-deserializer and detector. On the routed block of run final-1, with
+deserializer and detector. On the routed block of run final-2, with
 extracted parasitics at the slow corner, the flip-flops' latency runs from
-1.654 ns to 2.599 ns with a mean of 2.221 ns, and the SRAM clock pins lead
-that mean by 0.410 ns to 0.473 ns.
+1.646 ns to 2.590 ns with a mean of 2.204 ns, and the SRAM clock pins lead
+that mean by 0.353 ns to 0.441 ns.
 The block is timed with 3% of each period as setup uncertainty and 50 ps as
 hold uncertainty, and the jitter of the chip's clocks must stay within them.
 ``rst_n`` is released inside through a two-stage synchronizer, and
@@ -184,7 +184,7 @@ shift    1              1            both 40 ns  10 ns on every port, in
 ``test_mode`` hands ``rst_n`` straight to the core flip-flops, and
 ``scan_en`` opens every clock gate and selects the scan input of every
 flip-flop. Chains 0 to 8 run on ``clk`` and chain 9 on ``hclk``, each from
-``scan_in[k]`` to ``scan_out[k]``. In run final-1 chains 0 to 8 hold 1,573
+``scan_in[k]`` to ``scan_out[k]``. In run final-2 chains 0 to 8 hold 1,573
 or 1,574 flip-flops and chain 9 holds 104. Capture with
 ``test_mode`` high and ``scan_en`` low is not a timed mode of the block. In
 functional mode both inputs must be held low.

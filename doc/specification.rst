@@ -553,7 +553,8 @@ without a partner. Synthesis had merged the sequencer's own ``active`` and
 ``slot`` registers into one bank copy each, because they share its next
 state, and had removed bit 6 of row 2's fetch word, which is always 1. The
 sequencer now keeps both registers, and the row engine registers only the
-offset of the fetch word inside its row's block. The outline was
+offset of the fetch word inside its row's block. On the routed block of run
+final-2 the check passes. The outline was
 derived from the netlist of run trial-5, which holds 1.39 mm² of standard
 cells with every flip-flop counted as ``sg13g2_sdfrbpq_1``, and the macros add
 8 × 784.48 µm × 118.78 µm = 0.745 mm². At 54% the core needs

@@ -40,6 +40,8 @@ eco-3       final-1   eco trial    −0.031    .          −0.256    .         
 eco-5       fb37ae7   eco trial    −0.031    .          −0.256    0         .    full reroute, ended early
 route-3     3daf0bb   groute       −0.463    −0.993     −0.167    0         .    65,075 cells, ended early
 eco-6       adccfaf   eco trial    −0.031    .          −0.256    .         .    256,130 at 30% of pass
+route-4     adccfaf   routed       −0.463    −0.993     −0.167    0         0    6.48 m wire, 650,776 vias
+final-2     route-4   routed       −0.130    −0.346     −0.209    0         0    62.7% placed, no eco
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -69,3 +71,9 @@ route-3 and trial eco-5 were ended by the end of the working session, in
 the antenna rounds and in the first detailed pass, and left no database.
 Trial eco-6 locked every cell that the repair left alone and rerouted only
 the touched nets; its router lost the existing wiring as eco-3's did.
+
+Run route-4 repeats route-3 to its end (its figures are those of the
+first global route), and run final-2 finishes its database without the
+eco stage and signs it off (``runs/final-2.rst``). DRC, LVS and the
+netlist-against-RTL check pass there. Slack, clock-pin slew and the SRAM
+pins' limits stay open.

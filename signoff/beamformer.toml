@@ -120,3 +120,12 @@ reason = "hclk holding registers that load only while no request is pending, cop
 scheme = "qualified"
 from   = ["core_read_data", "core_error"]
 reason = "clk registers written before core_acknowledge rises and held until the request falls, used by the bus side only once u_ahb.u_acknowledge_sync shows the acknowledge"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+# The kit's main rules run; its extra rule sets are left out, as a
+# release run leaves them out for a block of over 10,000 cells. In run
+# final-1 one of them had not finished after 70 minutes.
+[decks]
+extra_rules = false
