@@ -313,26 +313,26 @@ foreach net [$block getNets] {
 }
 puts "clock nets split for fanout: $split new buffers"
 
-# A leaf cluster can take a few flip-flops far from the rest of its
-# branch, and one buffer then drives them over a millimetre of wire
-# (186 ps of clock-pin slew at the typical corner in run final-1). The
-# sinks of a leaf net that lie beyond reach of its driver get a buffer
-# of their own at their centre.
+# A cluster can take a few flip-flops far from the rest of its branch,
+# and one buffer then drives them over a millimetre of wire. This
+# happens on leaf nets (186 ps of clock-pin slew at the typical corner
+# in run final-1) and on upper nets of the tree too (297 ps on a flip-flop
+# 1,144 um from a level-4 buffer in run final-2). The flip-flops of any
+# clock net that lie beyond reach of its driver get a buffer of their own
+# at their centre.
 set reach_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set sinks {}
-    set leaf 1
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} { set driver [$term getInst] ; continue }
         if {![$term isInputSignal]} continue
-        if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[[$term getInst] getMaster] getName]] || [[[$term getInst] getMaster] isBlock]} {
-            set leaf 0
-        }
+        set master [[$term getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]] || [$master isBlock]} continue
         lappend sinks $term
     }
-    if {!$leaf || $driver eq "" || [llength $sinks] < 2} continue
+    if {$driver eq "" || [llength $sinks] == 0} continue
     lassign [$driver getLocation] driver_x driver_y
     set far {}
     foreach term $sinks {
@@ -359,7 +359,7 @@ foreach net [$block getNets] {
         incr reach_splits
     }
 }
-puts "clock leaf nets split for reach: $reach_splits new buffers"
+puts "clock nets split for reach: $reach_splits new buffers"
 detailed_placement
 
 set_propagated_clock [all_clocks]
