@@ -21,6 +21,43 @@ puts [format "placement density %.3f, cells fill %.1f%% of the free core" $densi
 
 global_placement -density $density
 
+# ------------------------------------------------------------------
+# Capture registers of the outer rows
+# ------------------------------------------------------------------
+# The placer pulls the registers that outer-row SRAM outputs drive into
+# the middle band, around the inner row, and the outputs then drove up
+# to 361 fF against 64 fF (run final-2). The resizer buffers no macro
+# output, so each such register moves into the strip against its pin,
+# and the long wire starts at the register instead. Fence regions for
+# them made the placer diverge (GPL-0305).
+set dbu   [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach name [concat $north_outer $south_outer] {
+    set macro [$block findInst [string map {\[ \\[ \] \\]} $name].u_macro]
+    if {$macro eq "NULL"} { error "no SRAM instance $name.u_macro" }
+    set box [$macro getBBox]
+    foreach term [$macro getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set loads {}
+        foreach sink [[$term getNet] getITerms] {
+            if {[$sink isInputSignal]} { lappend loads [$sink getInst] }
+        }
+        set register [lindex $loads 0]
+        if {[llength $loads] != 1 || ![[$register getMaster] isSequential]} continue
+        set pin [$term getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+        if {[lsearch -exact $north_outer $name] >= 0} {
+            set y [expr {[$box yMin] - 3 * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + 2 * $row_height}]
+        }
+        $register setLocation $x $y
+        incr moved
+    }
+}
+puts "capture registers moved beside the outer SRAMs: $moved"
+
 # Each tie output gets its own cell beside its load
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
