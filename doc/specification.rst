@@ -464,7 +464,9 @@ The tree is built as follows. Two 16x repeaters carry the clock from the pin
 to the root, where the four root gates, their enable registers, the input
 register's gate and the buffer of the ungated branch stand together. Each
 root gate drives one 16x buffer, and the tree builder builds every branch
-below from 8x buffers, with leaf clusters of at most 8 sinks. Clock nets are
+below from 8x buffers, with leaf clusters of at most 8 sinks. Flip-flops
+that lie more than 300 µm from the tree buffer that drives them get a buffer
+of their own, to keep their clock-pin slew within 150 ps. Clock nets are
 routed on Metal4 and Metal5 only. The SRAM clock pins are kept out of the
 tree builder, which would balance them with the flip-flops. After the tree,
 each SRAM gets a chain of three 16x repeaters from its domain's root (the

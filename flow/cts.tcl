@@ -337,7 +337,7 @@ foreach net [$block getNets] {
     set far {}
     foreach term $sinks {
         lassign [[$term getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_leaf_reach_um * $dbu} {
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach_um * $dbu} {
             lappend far [list $x $y [$term getName]]
         }
     }
@@ -347,7 +347,7 @@ foreach net [$block getNets] {
     set groups {}
     set group {}
     foreach entry $far {
-        if {[llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $clock_leaf_reach_um * $dbu} {
+        if {[llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $clock_reach_um * $dbu} {
             lappend groups $group
             set group {}
         }

@@ -13,8 +13,8 @@ set cts_cluster_diameter_um 100
 set cts_buffer_distance_um  300
 set cts_buffers             {sg13g2_buf_8}
 set cts_root_buffer         sg13g2_buf_8
-# A leaf buffer drives its flip-flops within this distance
-set clock_leaf_reach_um     300
+# A tree buffer drives its flip-flops within this distance
+set clock_reach_um          300
 
 # Trunk from the clk pin to the root at the centre of the middle band.
 # Its cell must stay out of the tree builder's list, which skips a net

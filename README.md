@@ -34,6 +34,13 @@ at commit `9ad1c2d`, for the netlist-against-RTL check. The outline (core
 height) is derived in section 13.3 of the specification from the measured
 starting utilization.
 
+Since run final-2, two changes aim at its misses and are not yet through
+layout. The clock tree stage gives a buffer of its own to every flip-flop
+more than 300 µm from the tree buffer that drives it, on any level of the
+tree (commit `87fc4be`), and global placement moves each register that an
+outer-row SRAM output drives into the strip against that pin (commit
+`1611cfd`, checked through placement).
+
 The drc check runs the kit's main rules. Its extra rule sets are left out
 (`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release run
 leaves them out for a block of over 10,000 cells, and metal density is not
