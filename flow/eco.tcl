@@ -78,6 +78,59 @@ if {$before_misses == 0} {
 }
 
 # ------------------------------------------------------------------
+# Drivers over their limits
+# ------------------------------------------------------------------
+# repair_design is left out here (see repair.tcl), so a cell that drives
+# more extracted load than its capacitance or slew limit allows is moved
+# up its own family (sg13g2_buf_4 to sg13g2_buf_8) until it meets the
+# limit or the family ends. SRAMs and clock nets are left alone.
+proc violating_drivers {} {
+    set drivers {}
+    foreach check {max_capacitance max_slew} {
+        utl::teeStringBegin
+        report_check_types -$check -violators -corner slow
+        set report [utl::teeStringEnd]
+        foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+            set sta_pin [get_pins -quiet $pin]
+            if {$sta_pin eq ""} continue
+            set net [[sta::sta_to_db_pin $sta_pin] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal] && ![[[$term getInst] getMaster] isBlock]} {
+                    dict set drivers [$term getInst] 1
+                }
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+
+proc upsize_electrical {} {
+    global dont_use_cells
+    set db [ord::get_db]
+    set count 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set resized 0
+        foreach inst [violating_drivers] {
+            if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+            foreach larger {2 4 8 16} {
+                if {$larger <= $size} continue
+                set master [$db findMaster ${family}_$larger]
+                if {$master ne "NULL" && "${family}_$larger" ni $dont_use_cells} {
+                    $inst swapMaster $master
+                    incr resized
+                    break
+                }
+            }
+        }
+        if {$resized == 0} break
+        incr count $resized
+    }
+    puts "eco: $count drivers resized for capacitance or slew"
+    return $count
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 remove_fillers
@@ -85,7 +138,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set upsized [upsize_electrical]
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns 1]
+incr upsized [upsize_electrical]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -132,5 +187,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers upsized=$upsized antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
 close $channel
