@@ -52,10 +52,10 @@ CTS_INPUTS          = $(BUILD)/scan.odb flow/cts.tcl flow/checked_read.tcl flow/
                       $(SDC_FUNC) $(RC_FILE)
 ROUTE_INPUTS        = $(BUILD)/cts.odb flow/route.tcl flow/checked_read.tcl flow/route_settings.tcl flow/repair.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE) $(FAST_LIB_FILES)
-ECO_INPUTS          = $(BUILD)/route.odb flow/eco.tcl flow/checked_read.tcl flow/route_settings.tcl flow/repair.tcl flow/settings.tcl \
+ECO_INPUTS          = $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/checked_read.tcl flow/route_settings.tcl flow/repair.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE) \
                       $(RCX_RULES) $(FAST_LIB_FILES)
-FINISH_INPUTS       = $(BUILD)/eco.odb flow/finish.tcl flow/checked_read.tcl flow/open.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
+FINISH_INPUTS       = $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl flow/checked_read.tcl flow/open.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
                       $(FILL_RULES) $(RCX_RULES)
 GDS_INPUTS          = $(BUILD)/final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) $(LEF_FILES)
 SCAN_INPUTS         = $(BUILD)/place.odb flow/scan_stitch.py flow/open.tcl flow/settings.py flow/settings.tcl \
@@ -144,7 +144,7 @@ $(BUILD)/eco.odb: $(SIGS)/eco.sig | $(LOGS) $(REPORTS)
 
 # Metal fill, final database, netlist, DEF and SPEF, and routed timing
 finish: $(BUILD)/final.odb
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(SIGS)/finish.sig | $(LOGS) $(REPORTS)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.slow.spef &: $(SIGS)/finish.sig | $(LOGS) $(REPORTS)
 	INPUT=$(BUILD)/eco.odb OUTPUT=$(BUILD)/final.odb SDC=$(SDC_FUNC) FILL_RULES=$(FILL_RULES) RCX_RULES=$(RCX_RULES) \
 	    $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	cat $(REPORTS)/final_timing.txt
@@ -188,9 +188,9 @@ scan-shift-bad: $(BUILD)/final.v | $(LOGS)
 	    > $(LOGS)/scan_shift_bad.log 2>&1; then echo "scan_shift.py passed a cut chain"; exit 1; fi
 	grep "^FAIL scan_shift: chain" $(LOGS)/scan_shift_bad.log
 
-# Latency and skew on the routed database with its extracted parasitics
+# Latency and skew on the routed database, extracted at the slow corner
 clock-report: $(BUILD)/final.odb | $(LOGS) $(REPORTS)
-	INPUT=$< SPEF=$(BUILD)/final.spef SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 \
+	INPUT=$< SPEF=$(BUILD)/final.slow.spef SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 \
 	    | tee $(LOGS)/clock_report.log
 
 # The same on the database after the tree, with placement estimates

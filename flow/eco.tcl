@@ -8,6 +8,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/checked_read.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/extract.tcl
 set reports $::env(REPORT_DIR)
 set scratch [file rootname $::env(OUTPUT)]
 
@@ -24,10 +25,7 @@ set_dont_use $dont_use_cells
 # Extraction and constraints
 # ------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $scratch.spef
-read_parasitics $scratch.spef -corner slow
-read_parasitics $scratch.spef -corner fast
+extract_corners $scratch.spef {slow fast}
 
 # Port budgets count from the registers' mean arrival on these wires
 set ::clock_tree_built 1
@@ -177,10 +175,7 @@ write_db $::env(OUTPUT)
 # ------------------------------------------------------------------
 # Timing after the repair
 # ------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $scratch.spef
-read_parasitics $scratch.spef -corner slow
-read_parasitics $scratch.spef -corner fast
+extract_corners $scratch.spef {slow fast}
 set after [slack_line after]
 puts $after
 report_check_types -max_slew -max_capacitance -violators -corner slow > $reports/eco_electrical.txt

@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/checked_read.tcl
+source [file dirname [info script]]/extract.tcl
 set reports $::env(REPORT_DIR)
 set final   [file rootname $::env(OUTPUT)]
 set_propagated_clock [all_clocks]
@@ -39,9 +40,7 @@ write_verilog $final.v
 # Extraction and timing at the slow corner
 # ------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final.spef
-read_parasitics $final.spef
+extract_corners $final.spef slow
 
 # Port budgets count from the built tree's mean arrival
 read_constraints $::env(SDC)
