@@ -144,7 +144,7 @@ $(BUILD)/eco.odb: $(SIGS)/eco.sig | $(LOGS) $(REPORTS)
 
 # Metal fill, final database, netlist, DEF and SPEF, and routed timing
 finish: $(BUILD)/final.odb
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.slow.spef &: $(SIGS)/finish.sig | $(LOGS) $(REPORTS)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.slow.spef $(BUILD)/final.fast.spef &: $(SIGS)/finish.sig | $(LOGS) $(REPORTS)
 	INPUT=$(BUILD)/eco.odb OUTPUT=$(BUILD)/final.odb SDC=$(SDC_FUNC) FILL_RULES=$(FILL_RULES) RCX_RULES=$(RCX_RULES) \
 	    $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	cat $(REPORTS)/final_timing.txt

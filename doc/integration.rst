@@ -36,8 +36,8 @@ File                                Contents
 ``beamformer_fast_1p32V_m40C.lib``  timing model at 1.32 V and −40 C
 ``beamformer.v``                    netlist with the stitched scan chains
 ``beamformer_pg.v``                 the same netlist with supply connections
-``beamformer.spef``                 parasitics of the routed block, for every
-                                    corner
+``beamformer.spef``                 parasitics of the routed block at nominal
+                                    capacitance
 ``beamformer.sdc``                  functional-mode constraints as the block
                                     was timed
 ==================================  ===========================================
@@ -46,8 +46,11 @@ The timing models are written in functional mode with the clock tree built,
 so their arcs include the block's insertion delay and ``clk`` carries its
 minimum and maximum clock tree path. The top must time them with propagated
 clocks, because with ideal clocks OpenSTA subtracts that path again. The
-platform has one nominal extraction rule set, so one SPEF serves every
-corner. The kit has no SRAM view at −40 C, so the fast model uses the SRAM's
+SPEF holds nominal capacitance and the tech LEF's via resistance. The block
+is signed off with that capacitance scaled by 1.12 at the slow corner and by
+0.88 at the fast corner (the ``*C_UNIT`` line of a copy), and the slow and
+fast models are written from such copies, so the top should scale it the
+same way. The kit has no SRAM view at −40 C, so the fast model uses the SRAM's
 −55 C view. Scan ports have no arcs in these models, since the functional
 mode holds ``scan_en`` and ``test_mode`` low. The bit-exact model (``model/beamformer_model.py``) and its vectors
 (``tests/cases/``) come with the views.

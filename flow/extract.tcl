@@ -36,10 +36,21 @@ proc cut_resistances {lef} {
     return $cuts
 }
 
-# Extracts into SPEF (nominal capacitance) and reads a scaled copy at each
-# loaded corner. The scaled copies lie beside it as NAME.CORNER.spef.
-proc extract_corners {spef corners} {
+# A copy of SPEF with the corner's capacitance, beside it as NAME.CORNER.spef
+proc scaled_copy {spef corner} {
     global capacitance_scale
+    set copy [file rootname $spef].$corner.spef
+    set scale [dict get $capacitance_scale $corner]
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF" $copy}]} {
+        error "no capacitance unit of 1 PF to scale in $spef"
+    }
+    return $copy
+}
+
+# Extracts into SPEF (nominal capacitance) and reads the scaled copy of
+# each loaded corner
+proc extract_corners {spef corners} {
     set tech [ord::get_db_tech]
     dict for {name ohms} [cut_resistances [lindex $::env(LEF_FILES) 0]] {
         set layer [$tech findLayer $name]
@@ -48,12 +59,7 @@ proc extract_corners {spef corners} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     foreach corner $corners {
-        set copy [file rootname $spef].$corner.spef
-        set scale [dict get $capacitance_scale $corner]
-        exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $copy
-        if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF" $copy}]} {
-            error "no capacitance unit of 1 PF to scale in $spef"
-        }
+        set copy [scaled_copy $spef $corner]
         if {[llength $corners] > 1} {
             read_parasitics $copy -corner $corner
         } else {

@@ -41,6 +41,7 @@ write_verilog $final.v
 # ------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_corners $final.spef slow
+scaled_copy $final.spef fast
 
 # Port budgets count from the built tree's mean arrival
 read_constraints $::env(SDC)

@@ -14,6 +14,11 @@ SRAM_LIB_typ_1p20V_25C   := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 CELL_LIB_fast_1p32V_m40C := $(CELL_LIB_FAST)
 SRAM_LIB_fast_1p32V_m40C := $(SRAM_LIB_FAST)
 
+# Parasitics by corner, as the finish stage scales them
+SPEF_slow_1p08V_125C := $(BUILD)/final.slow.spef
+SPEF_typ_1p20V_25C   := $(BUILD)/final.spef
+SPEF_fast_1p32V_m40C := $(BUILD)/final.fast.spef
+
 VIEW_LIBS  := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 VIEW_SIGS  := $(VIEW_CORNERS:%=$(SIGS)/timing_view_%.sig)
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v .spef .sdc) $(VIEW_LIBS)
@@ -31,7 +36,7 @@ GDS_VIEW_INPUTS    = $(BUILD)/final.gds
 SPEF_VIEW_INPUTS   = $(BUILD)/final.spef
 VIEWS_INPUTS       = $(BUILD)/final.odb flow/views.tcl tests/check_abstract.tcl flow/settings.tcl
 SDC_VIEW_INPUTS    = $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef flow/sdc_view.tcl flow/checked_read.tcl $(SDC_FUNC) $(LIB_FILES)
-TIMING_VIEW_INPUTS = $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef flow/timing_view.tcl flow/checked_read.tcl flow/open.tcl \
+TIMING_VIEW_INPUTS = $(BUILD)/final.odb $(SPEF_$*) flow/timing_view.tcl flow/checked_read.tcl flow/open.tcl \
                      flow/settings.tcl $(SDC_FUNC) $(RC_FILE) $(CELL_LIB_$*) $(SRAM_LIB_$*)
 
 $(SIGS)/gds_view.sig: $(BUILD)/final.gds FORCE | $(SIGS)
@@ -46,8 +51,8 @@ $(SIGS)/views.sig: $(BUILD)/final.odb FORCE | $(SIGS)
 $(SIGS)/sdc_view.sig: $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(SDC_VIEW_INPUTS)
 
-$(VIEW_SIGS): $(SIGS)/timing_view_%.sig: $(BUILD)/final.odb $(VIEWS)/$(DESIGN).spef FORCE | $(SIGS)
-	@test -n "$(CELL_LIB_$*)" -a -n "$(SRAM_LIB_$*)" || { echo "no kit Liberty for corner $*"; exit 1; }
+$(VIEW_SIGS): $(SIGS)/timing_view_%.sig: $(BUILD)/final.odb FORCE | $(SIGS)
+	@test -n "$(CELL_LIB_$*)" -a -n "$(SRAM_LIB_$*)" -a -n "$(SPEF_$*)" || { echo "no kit Liberty or SPEF for corner $*"; exit 1; }
 	@$(PYTHON) flow/signature.py $@ $(TIMING_VIEW_INPUTS)
 
 # ------------------------------------------------------------------
@@ -56,8 +61,9 @@ $(VIEW_SIGS): $(SIGS)/timing_view_%.sig: $(BUILD)/final.odb $(VIEWS)/$(DESIGN).s
 $(VIEWS)/$(DESIGN).gds: $(SIGS)/gds_view.sig | $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
-# The finish stage extracts with the platform's rules (RCX_RULES). They
-# hold a single nominal model, so one SPEF serves every corner's view.
+# The hand-off SPEF holds nominal capacitance, which the typical view
+# reads. The slow and fast views read the finish stage's copies at 1.12
+# and 0.88 times that capacitance, as the block is signed off.
 $(VIEWS)/$(DESIGN).spef: $(SIGS)/spef_view.sig | $(VIEWS)
 	cp $(BUILD)/final.spef $@
 
@@ -72,7 +78,7 @@ $(VIEWS)/$(DESIGN).sdc: $(SIGS)/sdc_view.sig | $(VIEWS) $(LOGS)
 
 # One session a corner
 $(VIEW_LIBS): $(VIEWS)/$(DESIGN)_%.lib: $(SIGS)/timing_view_%.sig | $(VIEWS) $(LOGS)
-	INPUT=$(BUILD)/final.odb SPEF=$(VIEWS)/$(DESIGN).spef SDC=$(SDC_FUNC) CORNER=$* \
+	INPUT=$(BUILD)/final.odb SPEF=$(SPEF_$*) SDC=$(SDC_FUNC) CORNER=$* \
 	    LIB_FILES="$(CELL_LIB_$*) $(SRAM_LIB_$*)" OUTPUT=$@ $(OPENROAD) flow/timing_view.tcl 2>&1 \
 	    | tee $(LOGS)/timing_view_$*.log
 
