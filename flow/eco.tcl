@@ -81,9 +81,13 @@ if {$before_misses == 0} {
 # repair_design is left out here (see repair.tcl), so a cell that drives
 # more extracted load than its capacitance or slew limit allows is moved
 # up its own family (sg13g2_buf_4 to sg13g2_buf_8) until it meets the
-# limit or the family ends. SRAMs and clock nets are left alone.
-proc violating_drivers {} {
-    set drivers {}
+# limit or the family ends. A driver at the end of its family (a flip-flop
+# or a one-size gate on a long wire) gets a buffer beside it that takes
+# the whole net. SRAMs and clock nets are left alone.
+set electrical_buffer sg13g2_buf_8
+
+proc violating_nets {} {
+    set nets {}
     foreach check {max_capacitance max_slew} {
         utl::teeStringBegin
         report_check_types -$check -violators -corner slow
@@ -92,15 +96,18 @@ proc violating_drivers {} {
             set sta_pin [get_pins -quiet $pin]
             if {$sta_pin eq ""} continue
             set net [[sta::sta_to_db_pin $sta_pin] getNet]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-            foreach term [$net getITerms] {
-                if {[$term isOutputSignal] && ![[[$term getInst] getMaster] isBlock]} {
-                    dict set drivers [$term getInst] 1
-                }
-            }
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set nets $net 1 }
         }
     }
-    return [dict keys $drivers]
+    return [dict keys $nets]
+}
+
+# The cell output that drives NET, or nothing for an SRAM or a port
+proc cell_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && ![[[$term getInst] getMaster] isBlock]} { return $term }
+    }
+    return ""
 }
 
 proc upsize_electrical {} {
@@ -109,7 +116,12 @@ proc upsize_electrical {} {
     set count 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set resized 0
-        foreach inst [violating_drivers] {
+        set drivers {}
+        foreach net [violating_nets] {
+            set driver [cell_driver $net]
+            if {$driver ne ""} { dict set drivers [$driver getInst] 1 }
+        }
+        foreach inst [dict keys $drivers] {
             if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
             foreach larger {2 4 8 16} {
                 if {$larger <= $size} continue
@@ -128,6 +140,23 @@ proc upsize_electrical {} {
     return $count
 }
 
+proc buffer_electrical {} {
+    global electrical_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach net [violating_nets] {
+        set driver [cell_driver $net]
+        if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $electrical_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name electrical -net_name electrical_net
+        incr count
+    }
+    puts "eco: $count buffers beside drivers over their limits"
+    return $count
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
@@ -137,8 +166,10 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set upsized [upsize_electrical]
+set driver_buffers [buffer_electrical]
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns 1]
 incr upsized [upsize_electrical]
+incr driver_buffers [buffer_electrical]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -182,5 +213,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers upsized=$upsized antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers upsized=$upsized driver_buffers=$driver_buffers antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
 close $channel
