@@ -170,6 +170,24 @@ set driver_buffers [buffer_electrical]
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns 1]
 incr upsized [upsize_electrical]
 incr driver_buffers [buffer_electrical]
+
+# ------------------------------------------------------------------
+# Hold on input ports
+# ------------------------------------------------------------------
+# An input's hold slack can rest on a detour of its wire to the first
+# register, which the full reroute below may take away. In run eco-8 the
+# wire from smp_data[203] to echo bank 3's write register fell from
+# 0.38 to 0.13 pF and its hold went from +0.266 to -0.220 ns (slow). The
+# inputs therefore get more hold margin, by a tighter minimum input delay
+# while this repair runs, and the constraints are read again after it.
+# Their setup has about 3 ns to spare.
+set eco_port_hold_margin_ns 0.3
+set core_inputs [get_ports {smp_data[*] smp_strobe fire_strobe fire_bank}]
+set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}[at_mean_arrival clk]  -min -$eco_port_hold_margin_ns $core_inputs
+set_input_delay {*}[at_mean_arrival hclk] -min -$eco_port_hold_margin_ns $bus_inputs
+repair_timing -hold -hold_margin $eco_hold_margin_ns
+read_constraints $::env(SDC)
 detailed_placement
 check_placement -verbose
 global_connect
