@@ -217,6 +217,26 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 set round [detailed_route_with_antennas $reports/eco_drc.rpt $reports/eco_antennas.txt]
+
+# Signal nets left in a violation are routed once more from their guides.
+# In run eco-8 the router ended with eight shorts between an echo clock
+# net and an SRAM's VSS pin on Metal4 after three rounds.
+set rerouted_again 0
+if {[detailed_route_num_drvs] > 0} {
+    set channel [open $reports/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted_again
+    }
+    if {$rerouted_again > 0} {
+        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 10
+    }
+}
+puts "eco: $rerouted_again nets in violation routed again"
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 set violations [detailed_route_num_drvs]
 write_db $::env(OUTPUT)
@@ -231,5 +251,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers upsized=$upsized driver_buffers=$driver_buffers antenna_rounds=$round drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers upsized=$upsized driver_buffers=$driver_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
 close $channel
