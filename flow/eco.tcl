@@ -110,6 +110,71 @@ proc cell_driver {net} {
     return ""
 }
 
+# An SRAM input over its slew gets a buffer beside the pin, while the
+# figures are still those of the routed wires. A buffer at the driver, as
+# the route stage places it, still left 17 SRAM inputs up to 1.23 ns after
+# routing again in run eco-10, against 0.595 ns.
+proc buffer_sram_inputs {} {
+    global macro_input_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -corner slow
+    set report [utl::teeStringEnd]
+    set count 0
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} continue
+        set term [sta::sta_to_db_pin $sta_pin]
+        if {![[[$term getInst] getMaster] isBlock] || ![$term isInputSignal]} continue
+        set box [$term getBBox]
+        set macro_box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ?
+                     [$macro_box yMin] / double($dbu) - 10 : [$macro_box yMax] / double($dbu) + 6}]
+        insert_buffer -load_pins $sta_pin -buffer_cell $macro_input_buffer -location [list $x $y] \
+            -buffer_name sram_in -net_name sram_in_net
+        incr count
+    }
+    puts "eco: $count buffers beside SRAM inputs"
+    return $count
+}
+
+# Cells that the repair adds get no wire estimate on this view, so an
+# SRAM input that one of them drives over a long wire is found by its
+# distance: a new driver farther than this from the pin gets a buffer
+# beside it. In run eco-10 the hold repair's delay cells left table SRAM
+# inputs at up to 1.23 ns.
+set sram_reach_um 150
+
+proc buffer_far_sram_inputs {old_cells} {
+    global macro_input_buffer sram_reach_um
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach pin [get_pins -quiet -filter "direction == input" -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]] {
+        set term [sta::sta_to_db_pin $pin]
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [dict exists $old_cells $driver]} continue
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $sram_reach_um * $dbu} continue
+        set macro_box [[$term getInst] getBBox]
+        set y [expr {$y - [$macro_box yMin] < [$macro_box yMax] - $y ?
+                     [$macro_box yMin] / double($dbu) - 10 : [$macro_box yMax] / double($dbu) + 6}]
+        insert_buffer -load_pins $pin -buffer_cell $macro_input_buffer -location [list [expr {$x / double($dbu)}] $y] \
+            -buffer_name sram_in -net_name sram_in_net
+        incr count
+    }
+    puts "eco: $count buffers beside SRAM inputs far from new drivers"
+    return $count
+}
+
 proc upsize_electrical {} {
     global dont_use_cells
     set db [ord::get_db]
@@ -165,6 +230,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set old_cells {}
+foreach inst [$block getInsts] { dict set old_cells $inst 1 }
+set sram_buffers [buffer_sram_inputs]
 set upsized [upsize_electrical]
 set driver_buffers [buffer_electrical]
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns 1]
@@ -188,6 +256,7 @@ set_input_delay {*}[at_mean_arrival clk]  -min -$eco_port_hold_margin_ns $core_i
 set_input_delay {*}[at_mean_arrival hclk] -min -$eco_port_hold_margin_ns $bus_inputs
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 read_constraints $::env(SDC)
+incr sram_buffers [buffer_far_sram_inputs $old_cells]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -251,5 +320,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers upsized=$upsized driver_buffers=$driver_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers sram_buffers=$sram_buffers upsized=$upsized driver_buffers=$driver_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
 close $channel
