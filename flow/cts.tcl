@@ -469,15 +469,14 @@ estimate_parasitics -placement
 # A domain whose macros arrive too early gets one more buffer at the
 # head of its branch at a time, measured again after each.
 set flop_mean [mean_clock_arrival clk]
-puts [format "flip-flop mean latency %.3f ns, macro target %.3f ns" $flop_mean \
-    [expr {$flop_mean - $macro_early_ns - $macro_route_shift_ns}]]
+puts [format "flip-flop mean latency %.3f ns, macro target %.3f ns" $flop_mean [expr {$flop_mean - $macro_early_ns}]]
 dict for {domain branch} $macro_branches {
     lassign $branch root terms
     set label [$root getName]
     lassign [$root getLocation] x y
     for {set pad 0} {$pad < $macro_pad_limit} {incr pad} {
         set early [expr {$flop_mean - [domain_latency $terms]}]
-        if {$early <= $macro_early_ns + $macro_route_shift_ns + $macro_tap_tolerance_ns / 2} break
+        if {$early <= $macro_early_ns + $macro_tap_tolerance_ns / 2} break
         insert_buffer -net [[[$root findITerm X] getNet] getName] -buffer_cell $macro_branch_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4 * ($pad + 1)}]] \
             -buffer_name ${label}_pad -net_name ${label}_pad_net

@@ -36,10 +36,6 @@ set macro_repeater_um       600
 set macro_pad_limit         8
 set macro_early_ns          0.5
 set macro_tap_tolerance_ns  0.1
-# Routed clock wires moved three SRAM taps to 0.365 to 0.450 ns early,
-# where the tree's placement estimate gave 0.467 to 0.514 ns (run final-3),
-# so the tree aims that much earlier than the target.
-set macro_route_shift_ns    0.08
 
 # Clock wires are estimated on the layer that they are routed on
 set clock_estimate_layer    Metal4
