@@ -45,6 +45,13 @@ final-2     route-4   routed       −0.130    −0.346     −0.209    0       
 eco-7       e5937ab   eco, routed  −7.289    .          −0.036    0         0    369 repair_design buffers
 route-5     cb628c5   routed       −0.412    −0.856     −0.159    0         0    6.49 m wire
 final-3     route-5   routed       −0.408    .          −0.106    0         0    clocks met, no eco
+route-6     928fbae   routed       −0.412    −0.856     −0.159    0         0    route-5 again, 14 threads
+eco-8       0df02d6   eco, routed  −0.677    .          −0.222    0         8    sign-off extraction
+eco-9       b6eeb0b   eco, routed  −0.031    .          +0.029    0         6    55 driver buffers
+final-4     eco-9     routed       +0.090    .          +0.055    0         0    slack met, 63.4% placed
+route-7     23941de   routed       −0.305    −0.550     −0.148    0         0    SRAM taps 0.08 ns earlier
+eco-10      08d05f5   eco, routed  −0.414    .          +0.014    0         0    on route-7
+final-5     eco-10    routed       −0.118    .          +0.046    0         0    hold met, setup open
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -91,4 +98,17 @@ against their pins, to no router or antenna violation (its figures are
 those of the first global route). Run final-3 finishes it without the eco
 stage and signs it off (``runs/final-3.rst``): the clock check passes, hold
 is −0.106 ns and setup −0.408 ns. Commit ``0427dd0`` leaves repair_design
-out of the eco stage, which has not yet run with that change.
+out of the eco stage.
+
+Run route-6 is the whole flow from an empty build folder on 14 threads, and
+repeats route-5's figures exactly. The eco runs eco-8 to eco-10 extract as
+sign-off does (commit ``0df02d6``), and their figures are the eco stage's
+own after routing again, at the slow corner for setup and the fast corner
+for hold, with DRC the router's count (``runs/eco-8.rst``). Run final-4
+signs off eco-9, whose router shorts sign-off does not find
+(``runs/final-4.rst``): setup and hold are met at sign-off, and electrical
+stays open. Runs final-4 and final-5 give sign-off's worst figures over
+every corner and mode. Run route-7 aims the SRAM clock pins 0.08 ns earlier
+from the same placed database, and its eco run eco-10 and sign-off run
+final-5 (``runs/final-5.rst``) came out worse in setup and insertion, so
+that change was reverted (commit ``3683c97``).

@@ -10,9 +10,9 @@ and an AHB-Lite slave loads the delay tables, gates and weights. The design is
 specified in `doc/specification.rst` and `doc/interface.rst`, and chip
 integration is described in `doc/integration.rst`.
 
-![Routed block of run final-3](doc/images/routed.png)
+![Routed block of run final-4](doc/images/routed.png)
 
-The picture shows the final database of run final-3: the macros in grey, the
+The picture shows the final database of run final-4: the macros in grey, the
 four row groups in red, orange, green and blue, the echo buffer in purple, the
 table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
 repair and other cells in light grey. It is made by `flow/layout_picture.py`
@@ -21,34 +21,34 @@ repair and other cells in light grey. It is made by `flow/layout_picture.py`
 ## Status
 
 The block is **not signed off**. The flow runs from RTL to a routed GDS at full
-size. The latest full `signoff` run (run final-3, `runs/final-3.rst`, recorded
+size. The latest full `signoff` run (run final-4, `runs/final-4.rst`, recorded
 in `runs/signoff.csv`) passes DRC, LVS, the netlist-against-RTL check, the
-clock check and every other check but slack and the slew and capacitance
-limits, which stand in `signoff/pending`; its verdict reads FAIL because the
-clock check's pending row was still in place, and the row is removed since.
-Run final-3 finishes the route database of run route-5 (commit `cb628c5`)
-without the `eco` stage, which repairs on extracted wires and routes the whole
-block again, so its slack is that of the route stage's repair on placement
-estimates. The hand-off views (`make views`) were built from
-that database. The RTL was frozen at commit `ba895fa` and changed once since,
-at commit `9ad1c2d`, for the netlist-against-RTL check. The outline (core
-2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm, width 1.5 times the
-height) is derived in section 13.3 of the specification from the measured
-starting utilization.
+clock check, setup and hold at every corner and in both modes, and every
+other check but the slew and capacitance limits, which stand in
+`signoff/pending`. Its verdict reads FAIL only because the slack check's
+pending row was still in place, and the row is removed since. Run final-4 is
+the `eco` stage at commit `b6eeb0b` on the route database of run route-6
+(the flow at commit `928fbae` from an empty build folder), finished and
+signed off with the own checks by `make signoff`. The hand-off views
+(`make views`) were built from that database. The RTL was frozen at commit
+`ba895fa` and changed once since, at commit `9ad1c2d`, for the
+netlist-against-RTL check. The outline (core 2,437.9 µm × 1,625.4 µm, die
+2,472.1 µm × 1,648.1 µm, width 1.5 times the height) is derived in section
+13.3 of the specification from the measured starting utilization.
 
-Run eco-7 (`runs/eco-7.rst`) ran the `eco` stage on run route-4's database
-to its end and signed the result off: hold came to −0.036 ns, but
-`repair_design` on extracted wires counted antenna diodes as fanout and
-placed weak buffers far from their loads, and setup fell to −7.289 ns. The
-`eco` stage left it out from commit `0427dd0` on; that stage has not run
-since.
+The `eco` stage repairs both corners on the routed block's extracted wires
+and routes every signal net again. It extracts as sign-off does, with each
+cut at the tech LEF's resistance and the capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one (`flow/extract.tcl`, commit
+`0df02d6`). Before that change the flow read setup about 0.45 ns better
+than sign-off (`runs/eco-8.rst`). The finish stage and the slow and fast
+timing views use the same extraction.
 
-Two changes made after run final-2 went through layout in run route-5. The clock tree stage gives a buffer of its own to every flip-flop
-more than 300 µm from the tree buffer that drives it, on any level of the
-tree (commit `87fc4be`), and global placement moves each register that an
-outer-row SRAM output drives into the strip against that pin (commit
-`1611cfd`). In run final-3 no clock pin is over its slew and no SRAM output
-over its capacitance.
+The main branch holds one change that has not been signed off: commit
+`39f9734` buffers SRAM inputs beside the pin in the `eco` stage. It was
+tried as run eco-11 on route-7's database (`runs/runs.rst`). Run final-5
+(`runs/final-5.rst`) tried SRAM clock taps aimed 0.08 ns earlier; setup and
+insertion came out worse, and that change is reverted (commit `3683c97`).
 
 The drc check runs the kit's main rules. Its extra rule sets are left out
 (`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release run
@@ -62,41 +62,42 @@ below. Runs are recorded in `runs/runs.rst`.
 |---|---|---|---|---|
 | Beam samples per cycle | 1.0 | 1.0 | bench `workload` | met |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | `signoff --only` in CI | met |
-| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-2 | met |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-4 | met |
 | Netlist against RTL | proved or simulated equal | 14,045 of 14,253 registers proved, the other 208 equal in 64 random runs of 20,000 cycles | final-2 | met |
 | Placed setup WNS, slow corner, ideal clocks | at least −0.376 ns (5% of 7.52 ns) | −0.010 ns, one endpoint | trial-9 | met |
-| Setup after routing, every corner and mode | no negative slack | −0.408 ns on 22 endpoints, slow corner, func | final-3 | open |
-| Hold and removal, every corner and mode | no negative slack | hold −0.106 ns (slow), −0.103 ns (typical), −0.097 ns (fast), both modes | final-3 | open |
-| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.579 ns max, 2.242 ns mean, skew 0.937 ns | final-3, `make clock-report` | met |
-| SRAM clocks ahead of the flip-flops | 0.5 ± 0.1 ns | 0.365 to 0.450 ns | final-3, `make clock-report` | open |
-| Clock-pin slew, typical corner | at most 150 ps | 126 ps at most, none of 14,269 pins over | final-3 | met |
-| Slew and capacitance limits | none over | 86 pins over slew, 25 over capacitance (slow corner): SRAM inputs on long wires, gain buffers | final-3 | open |
-| Scan shift through every chain of the routed netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-2, `make scan-shift` | met |
+| Setup after routing, every corner and mode | no negative slack | +0.090 ns (slow corner, func) | final-4 | met |
+| Hold and removal, every corner and mode | no negative slack | hold +0.055 ns (fast corner, both modes) | final-4 | met |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.660 ns max, 2.299 ns mean, skew 0.961 ns | final-4, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops | 0.5 ± 0.1 ns | 0.375 to 0.521 ns, echo SRAMs 5 and 6 outside | final-4, `make clock-report` | open |
+| Clock-pin slew, typical corner | at most 150 ps | 113 ps at most | final-4 | met |
+| Slew and capacitance limits | none over | 25 pins over slew, 2 over capacitance (slow corner): SRAM inputs behind hold delay cells, two gain buffers | final-4 | open |
+| Scan shift through every chain of the routed netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-4, `make scan-shift` | met |
 | Four-state reset simulation | no control output unknown after reset | pass | synthesized netlist, `make reset-check` | met |
 | Die aspect | width 1.5 × height | 1.5000 (2,472.1 × 1,648.1 µm) | final-2 | met |
 | Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
-| Routing and antennas | no router violation, no antenna violation | 0 and 0 | final-2 | met |
+| Routing and antennas | no router violation, no antenna violation | sign-off 0 and 0; the flow's router reports 6 shorts at an SRAM's VSS pin | final-4 | met at sign-off |
 | Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated, TopMetal2 empty | final-2 | met |
-| Static IR drop per rail | under 3% | VDD 0.077% (0.92 mV), VSS 0.073% (0.87 mV), from the 704 and 726 TopMetal2 feed points | final-2 | met |
-| DRC | no marker | 0 markers, the kit's main rules | final-2 | met |
-| LVS | every pin on its net | 241,298 instances, 93,955 nets and 539 ports compared, no fault | final-2 | met |
-| Idle standard-cell power | at most 15% of full load | 6.29% (13.52 of 214.89 mW, typical corner, extracted) | final-2, `make power-idle` | met |
+| Static IR drop per rail | under 3% | 0.072% (0.86 mV) worst, from the 704 and 726 TopMetal2 feed points | final-4 | met |
+| DRC | no marker | 0 markers, the kit's main rules | final-4 | met |
+| LVS | every pin on its net | 241,302 instances, 95,538 nets and 539 ports compared, no fault | final-4 | met |
+| Idle standard-cell power | at most 15% of full load | 6.5% (14.03 of 216.78 mW, typical corner, extracted) | final-4, `make power-idle` | met |
 | Cell count | about 32,000 (plan) | 65,075 logic cells | final-2 | missed, planned size moved to the measurement |
 
-The main open items and their causes, from `runs/final-3.rst`:
+The open items and their causes, from `runs/final-4.rst`:
 
-- Hold misses are at the smp_data input ports into the write registers of
-  echo SRAM 3 and at SRAM data pins. The route stage repairs them on
-  placement estimates, and the extracted wires read about 0.1 ns worse. The
-  eco stage repairs on the extracted wires and routes the block again; with
-  repair_design left out (commit `0427dd0`) it has not run.
-- Setup misses by 0.408 ns from start_phase to read_base, left by the route
-  stage's repair on placement estimates.
-- SRAM inputs driven over long wires miss their 0.595 ns slew limit, and a
-  few gain buffers drive up to 810 fF against 600 fF.
-- The SRAM clock pins lead the flip-flops by 0.365 to 0.450 ns after
-  routing, where the tree stage aims for 0.5 ± 0.1 ns on placement
-  estimates.
+- SRAM data inputs miss their 0.595 ns slew limit behind delay cells that
+  the eco stage's hold repair placed 230 to 510 µm from the pin. New cells
+  get no wire estimate on the extracted view, so the repair does not see
+  their wires. Commit `39f9734` buffers such inputs beside the pin and has
+  not been signed off. Two gain buffers drive 616 fF against 600 fF.
+- Echo SRAMs 5 and 6 are clocked 0.375 and 0.386 ns ahead of the
+  flip-flops' mean after routing, where the tree aims for 0.5 ± 0.1 ns on
+  placement estimates. Aiming 0.08 ns earlier (run final-5) cost setup and
+  insertion.
+- The detailed router of the eco stage ends with six shorts between an echo
+  clock net and the Metal4 VSS pin at echo SRAM 5's edge, which sign-off's
+  routing check, DRC and LVS do not find. Which reading is right has not
+  been settled.
 
 Four mutants of the CI draw survive within the bars. Each changes no output
 of the block, as far as the bench and a reading of the RTL show: the table
