@@ -52,6 +52,7 @@ final-4     eco-9     routed       +0.090    .          +0.055    0         0   
 route-7     23941de   routed       −0.305    −0.550     −0.148    0         0    SRAM taps 0.08 ns earlier
 eco-10      08d05f5   eco, routed  −0.414    .          +0.014    0         0    on route-7
 final-5     eco-10    routed       −0.118    .          +0.046    0         0    hold met, setup open
+eco-11      39f9734   eco, routed  −0.300    .          −0.015    0         0    123 SRAM input buffers
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -111,4 +112,10 @@ stays open. Runs final-4 and final-5 give sign-off's worst figures over
 every corner and mode. Run route-7 aims the SRAM clock pins 0.08 ns earlier
 from the same placed database, and its eco run eco-10 and sign-off run
 final-5 (``runs/final-5.rst``) came out worse in setup and insertion, so
-that change was reverted (commit ``3683c97``).
+that change was reverted (commit ``3683c97``). Run eco-11 is the eco stage
+at commit ``39f9734``, with SRAM inputs buffered beside the pin, on
+route-7's database (``make THREADS=8 eco``). Its own view after routing
+again has 11 pins over a limit against eco-10's 26 (three table SRAM
+inputs still at up to 1.07 ns), setup −0.300 ns and hold −0.015 ns at the
+fast corner. It was not finished or signed off, and the stage at that
+commit has not run on route-6.

@@ -46,7 +46,9 @@ timing views use the same extraction.
 
 The main branch holds one change that has not been signed off: commit
 `39f9734` buffers SRAM inputs beside the pin in the `eco` stage. It was
-tried as run eco-11 on route-7's database (`runs/runs.rst`). Run final-5
+tried as run eco-11 on route-7's database (`runs/runs.rst`), where the eco
+stage's own view after routing again had 11 pins over a limit against 26
+without it, and hold −0.015 ns at the fast corner. Run final-5
 (`runs/final-5.rst`) tried SRAM clock taps aimed 0.08 ns earlier; setup and
 insertion came out worse, and that change is reverted (commit `3683c97`).
 
