@@ -54,7 +54,7 @@ ROUTE_INPUTS        = $(BUILD)/cts.odb flow/route.tcl flow/checked_read.tcl flow
                       $(SDC_FUNC) $(RC_FILE) $(FAST_LIB_FILES)
 ECO_INPUTS          = $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/checked_read.tcl flow/route_settings.tcl flow/repair.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE) \
-                      $(RCX_RULES) $(FAST_LIB_FILES)
+                      $(RCX_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
 FINISH_INPUTS       = $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl flow/checked_read.tcl flow/open.tcl flow/settings.tcl $(SDC_FUNC) $(RC_FILE) \
                       $(FILL_RULES) $(RCX_RULES)
 GDS_INPUTS          = $(BUILD)/final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) $(LEF_FILES)

@@ -86,18 +86,83 @@ if {$before_misses == 0} {
 # the whole net. SRAMs and clock nets are left alone.
 set electrical_buffer sg13g2_buf_8
 
-proc violating_nets {} {
-    set nets {}
-    foreach check {max_capacitance max_slew} {
-        utl::teeStringBegin
-        report_check_types -$check -violators -corner slow
-        set report [utl::teeStringEnd]
-        foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
-            set sta_pin [get_pins -quiet $pin]
-            if {$sta_pin eq ""} continue
-            set net [[sta::sta_to_db_pin $sta_pin] getNet]
-            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set nets $net 1 }
+# The full reroute below lengthens some wires. In run eco-11 six drivers
+# that had met their capacitance limit before it ended up to 10% over,
+# and SRAM inputs up to 13% over their slew limit. Loads and SRAM input
+# slews are therefore judged against their limits divided by this factor.
+set electrical_margin 1.15
+
+# Output capacitance limit of each cell in a Liberty file, in pF
+proc capacitance_limits {liberty} {
+    set limits {}
+    set default ""
+    set cells {}
+    set cell ""
+    set channel [open $liberty]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+            set default $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+            lappend cells $cell
+        } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*"?([0-9.]+)} $line -> value]} {
+            if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} { dict set limits $cell $value }
         }
+    }
+    close $channel
+    foreach cell $cells {
+        if {![dict exists $limits $cell] && $default ne ""} { dict set limits $cell $default }
+    }
+    if {[dict size $limits] == 0} {
+        error "no capacitance limit in $liberty"
+    }
+    return $limits
+}
+
+# The lowest input slew limit of the SRAM, in ns
+proc sram_slew_limit {liberty} {
+    set channel [open $liberty]
+    set limits {}
+    foreach {match value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [read $channel]] {
+        lappend limits $value
+    }
+    close $channel
+    if {[llength $limits] == 0} {
+        error "no slew limit in $liberty"
+    }
+    return [tcl::mathfunc::min {*}$limits]
+}
+
+set cell_limits [capacitance_limits $::env(CELL_LIB_SLOW)]
+set sram_input_slew [sram_slew_limit $::env(SRAM_LIB_SLOW)]
+
+# Drivers that got a buffer keep the routed wire's parasitics on the
+# short net to it until the block is routed again, so they are not
+# judged a second time.
+set buffered_drivers {}
+
+proc violating_nets {} {
+    global cell_limits electrical_margin buffered_drivers
+    set scene [sta::find_scene slow]
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [cell_driver $net]
+        if {$driver eq "" || [dict exists $buffered_drivers [$driver getInst]]} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![dict exists $cell_limits $master]} continue
+        set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+        if {$load * $electrical_margin > [dict get $cell_limits $master]} { dict set nets $net 1 }
+    }
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -corner slow
+    set report [utl::teeStringEnd]
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} continue
+        set net [[sta::sta_to_db_pin $sta_pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [cell_driver $net]
+        if {$driver ne "" && ![dict exists $buffered_drivers [$driver getInst]]} { dict set nets $net 1 }
     }
     return [dict keys $nets]
 }
@@ -110,22 +175,23 @@ proc cell_driver {net} {
     return ""
 }
 
-# An SRAM input over its slew gets a buffer beside the pin, while the
-# figures are still those of the routed wires. A buffer at the driver, as
-# the route stage places it, still left 17 SRAM inputs up to 1.23 ns after
-# routing again in run eco-10, against 0.595 ns.
+proc sram_inputs {} {
+    return [get_pins -quiet -filter "direction == input" -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]]
+}
+
+# An SRAM input near its slew limit gets a buffer beside the pin, while
+# the figures are still those of the routed wires. A buffer at the
+# driver, as the route stage places it, still left 17 SRAM inputs up to
+# 1.23 ns after routing again in run eco-10, against 0.595 ns.
 proc buffer_sram_inputs {} {
-    global macro_input_buffer
+    global macro_input_buffer sram_input_slew electrical_margin
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    utl::teeStringBegin
-    report_check_types -max_slew -violators -corner slow
-    set report [utl::teeStringEnd]
     set count 0
-    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
-        set sta_pin [get_pins -quiet $pin]
-        if {$sta_pin eq ""} continue
+    foreach sta_pin [sram_inputs] {
         set term [sta::sta_to_db_pin $sta_pin]
-        if {![[[$term getInst] getMaster] isBlock] || ![$term isInputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[get_property $sta_pin slew_max] * $electrical_margin <= $sram_input_slew} continue
         set box [$term getBBox]
         set macro_box [[$term getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -139,40 +205,42 @@ proc buffer_sram_inputs {} {
     return $count
 }
 
-# Cells that the repair adds get no wire estimate on this view, so an
-# SRAM input that one of them drives over a long wire is found by its
-# distance: a new driver farther than this from the pin gets a buffer
-# beside it. In run eco-10 the hold repair's delay cells left table SRAM
-# inputs at up to 1.23 ns.
-set sram_reach_um 150
+# The hold repair puts delay cells next to the registers, and cells that
+# the repair adds get no wire estimate on this view. An SRAM input that a
+# cell weaker than the buffer drives from farther than this is therefore
+# found by its distance, and gets a buffer beside the driver that takes
+# the far inputs. In run eco-11 a delay cell 470 um from one table SRAM
+# input drove it and a near one at 1.07 ns, with a buffer beside the far
+# pin.
+set sram_reach_um 120
 
-proc buffer_far_sram_inputs {old_cells} {
-    global macro_input_buffer sram_reach_um
+proc buffer_far_sram_inputs {} {
+    global macro_input_buffer sram_reach_um cell_limits
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set count 0
-    foreach pin [get_pins -quiet -filter "direction == input" -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]] {
+    set buffer_limit [dict get $cell_limits $macro_input_buffer]
+    set far {}
+    foreach pin [sram_inputs] {
         set term [sta::sta_to_db_pin $pin]
         set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq "" || [dict exists $old_cells $driver]} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [cell_driver $net]
+        if {$driver eq ""} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![dict exists $cell_limits $master] || [dict get $cell_limits $master] >= $buffer_limit} continue
         set box [$term getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lassign [$driver getLocation] driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $sram_reach_um * $dbu} continue
-        set macro_box [[$term getInst] getBBox]
-        set y [expr {$y - [$macro_box yMin] < [$macro_box yMax] - $y ?
-                     [$macro_box yMin] / double($dbu) - 10 : [$macro_box yMax] / double($dbu) + 6}]
-        insert_buffer -load_pins $pin -buffer_cell $macro_input_buffer -location [list [expr {$x / double($dbu)}] $y] \
-            -buffer_name sram_in -net_name sram_in_net
-        incr count
+        set driver_box [$driver getBBox]
+        set distance [expr {abs([$box xMin] + [$box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2 +
+                            abs([$box yMin] + [$box yMax] - [$driver_box yMin] - [$driver_box yMax]) / 2}]
+        if {$distance > $sram_reach_um * $dbu} { dict lappend far $driver $pin }
     }
-    puts "eco: $count buffers beside SRAM inputs far from new drivers"
-    return $count
+    dict for {driver pins} $far {
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -load_pins $pins -buffer_cell $macro_input_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_in -net_name sram_in_net
+    }
+    puts "eco: [dict size $far] buffers beside drivers of far SRAM inputs"
+    return [dict size $far]
 }
 
 proc upsize_electrical {} {
@@ -206,7 +274,7 @@ proc upsize_electrical {} {
 }
 
 proc buffer_electrical {} {
-    global electrical_buffer
+    global electrical_buffer buffered_drivers
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach net [violating_nets] {
@@ -216,6 +284,7 @@ proc buffer_electrical {} {
         insert_buffer -net [$net getName] -buffer_cell $electrical_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name electrical -net_name electrical_net
+        dict set buffered_drivers [$driver getInst] 1
         incr count
     }
     puts "eco: $count buffers beside drivers over their limits"
@@ -230,8 +299,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set old_cells {}
-foreach inst [$block getInsts] { dict set old_cells $inst 1 }
 set sram_buffers [buffer_sram_inputs]
 set upsized [upsize_electrical]
 set driver_buffers [buffer_electrical]
@@ -256,7 +323,7 @@ set_input_delay {*}[at_mean_arrival clk]  -min -$eco_port_hold_margin_ns $core_i
 set_input_delay {*}[at_mean_arrival hclk] -min -$eco_port_hold_margin_ns $bus_inputs
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 read_constraints $::env(SDC)
-incr sram_buffers [buffer_far_sram_inputs $old_cells]
+incr sram_buffers [buffer_far_sram_inputs]
 detailed_placement
 check_placement -verbose
 global_connect
