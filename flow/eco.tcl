@@ -243,6 +243,58 @@ proc buffer_far_sram_inputs {} {
     return [dict size $far]
 }
 
+# An SRAM input near its slew limit on the global route gets a buffer.
+# One beside the driver takes the net's slow SRAM inputs when the driver
+# is weaker than the buffer, and one beside the pin otherwise. The pins
+# are found first, since the resizer cannot insert cells while the
+# parasitics come from the global route (EST-0104).
+proc slow_sram_inputs {} {
+    global macro_input_buffer sram_input_slew electrical_margin cell_limits
+    set buffer_limit [dict get $cell_limits $macro_input_buffer]
+    set at_driver {}
+    set at_pin {}
+    foreach sta_pin [sram_inputs] {
+        set term [sta::sta_to_db_pin $sta_pin]
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[get_property $sta_pin slew_max] * $electrical_margin <= $sram_input_slew} continue
+        set driver [cell_driver $net]
+        if {$driver eq ""} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {[dict exists $cell_limits $master] && [dict get $cell_limits $master] < $buffer_limit} {
+            dict lappend at_driver $driver $sta_pin
+        } else {
+            lappend at_pin $term $sta_pin
+        }
+    }
+    return [list $at_driver $at_pin]
+}
+
+proc buffer_slow_sram_inputs {slow} {
+    global macro_input_buffer buffered_drivers
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $slow at_driver at_pin
+    dict for {driver pins} $at_driver {
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -load_pins $pins -buffer_cell $macro_input_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_in -net_name sram_in_net
+        dict set buffered_drivers [$driver getInst] 1
+    }
+    foreach {term sta_pin} $at_pin {
+        set box [$term getBBox]
+        set macro_box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ?
+                     [$macro_box yMin] / double($dbu) - 10 : [$macro_box yMax] / double($dbu) + 6}]
+        insert_buffer -load_pins $sta_pin -buffer_cell $macro_input_buffer -location [list $x $y] \
+            -buffer_name sram_in -net_name sram_in_net
+    }
+    set count [expr {[dict size $at_driver] + [llength $at_pin] / 2}]
+    puts "eco: $count buffers for SRAM inputs slow on the global route"
+    return $count
+}
+
 proc upsize_electrical {} {
     global dont_use_cells
     set db [ord::get_db]
@@ -273,11 +325,12 @@ proc upsize_electrical {} {
     return $count
 }
 
-proc buffer_electrical {} {
+proc buffer_electrical {{nets ""}} {
     global electrical_buffer buffered_drivers
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$nets eq ""} { set nets [violating_nets] }
     set count 0
-    foreach net [violating_nets] {
+    foreach net $nets {
         set driver [cell_driver $net]
         if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         lassign [[$driver getInst] getLocation] x y
@@ -305,6 +358,58 @@ set driver_buffers [buffer_electrical]
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns 1]
 incr upsized [upsize_electrical]
 incr driver_buffers [buffer_electrical]
+
+# ------------------------------------------------------------------
+# One-size gates on setup paths
+# ------------------------------------------------------------------
+# The resizer cannot rebuffer on extracted wires (RSZ-0075), and gates
+# such as sg13g2_o21ai_1 have no larger size. In run eco-12 two of them
+# drove 35 and 48 fF on the worst path at up to 0.74 ns of slew, and the
+# path went from +0.020 ns at the repair to -0.148 ns after routing
+# again. A gate at the end of its family on a path within this slack,
+# driving more than a tenth of its capacitance limit, gets a buffer
+# beside it that takes the whole net.
+set critical_slack_ns      0.3
+set critical_load_fraction 0.1
+set critical_buffer        sg13g2_buf_4
+
+proc buffer_critical_drivers {} {
+    global critical_slack_ns critical_load_fraction critical_buffer cell_limits buffered_drivers
+    set db [ord::get_db]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set scene [sta::find_scene slow]
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $critical_slack_ns -sort_by_slack -corner slow] {
+        foreach pin [[$path_end path] pins] {
+            set term [sta::sta_to_db_pin $pin]
+            if {$term eq "NULL" || ![$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set net [$term getNet]
+            if {[[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[dict exists $buffered_drivers $inst]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_(\d+)$} $master -> family size] || ![dict exists $cell_limits $master]} continue
+            set larger 0
+            foreach other {2 4 8 16} {
+                if {$other > $size && [$db findMaster ${family}_$other] ne "NULL"} { set larger 1 }
+            }
+            if {$larger || [string match sg13g2_buf_* $master]} continue
+            set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+            if {$load > $critical_load_fraction * [dict get $cell_limits $master]} { dict set drivers $inst $net }
+        }
+    }
+    dict for {inst net} $drivers {
+        lassign [$inst getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $critical_buffer \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name critical -net_name critical_net
+        dict set buffered_drivers $inst 1
+    }
+    puts "eco: [dict size $drivers] buffers beside one-size gates on setup paths"
+    return [dict size $drivers]
+}
+set critical_buffers [buffer_critical_drivers]
 
 # ------------------------------------------------------------------
 # Hold on input ports
@@ -348,6 +453,38 @@ foreach net [$block getNets] {
     incr rerouted
 }
 global_route_checked $reports/eco_congestion.rpt
+
+# ------------------------------------------------------------------
+# Loads on the new global route
+# ------------------------------------------------------------------
+# Echo SRAM 0, the table SRAM and echo SRAMs 3 and 4 face their pins into
+# a channel that is open at one end only, so a wire to such a pin runs
+# through the channel's mouth. In run eco-12 those wires were up to
+# 1,250 um longer than the distance between the pins, and delay cells
+# drove them over their limits. Loads and SRAM input slews are therefore
+# judged again on the global route, and the block is routed globally
+# once more after each round that changed anything. A buffer beside a weak
+# driver can leave the far end of such a wire near its limit, which the
+# next round buffers beside the pin.
+set route_upsized 0
+set route_buffers 0
+for {set route_round 0} {$route_round < 3} {incr route_round} {
+    estimate_parasitics -global_routing
+    set buffered_drivers {}
+    set upsized_now [upsize_electrical]
+    set slow_nets [violating_nets]
+    set slow_inputs [slow_sram_inputs]
+    estimate_parasitics -placement
+    set buffers_now [buffer_slow_sram_inputs $slow_inputs]
+    if {[llength $slow_nets] > 0} { incr buffers_now [buffer_electrical $slow_nets] }
+    incr route_upsized $upsized_now
+    incr route_buffers $buffers_now
+    if {$upsized_now + $buffers_now == 0} break
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route_checked $reports/eco_congestion.rpt
+}
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 filler_placement $filler_cells
 global_connect
@@ -387,5 +524,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers sram_buffers=$sram_buffers upsized=$upsized driver_buffers=$driver_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers sram_buffers=$sram_buffers upsized=$upsized driver_buffers=$driver_buffers route_upsized=$route_upsized route_buffers=$route_buffers critical_buffers=$critical_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
 close $channel
