@@ -179,32 +179,6 @@ proc sram_inputs {} {
     return [get_pins -quiet -filter "direction == input" -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]]
 }
 
-# An SRAM input near its slew limit gets a buffer beside the pin, while
-# the figures are still those of the routed wires. A buffer at the
-# driver, as the route stage places it, still left 17 SRAM inputs up to
-# 1.23 ns after routing again in run eco-10, against 0.595 ns.
-proc buffer_sram_inputs {} {
-    global macro_input_buffer sram_input_slew electrical_margin
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set count 0
-    foreach sta_pin [sram_inputs] {
-        set term [sta::sta_to_db_pin $sta_pin]
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[get_property $sta_pin slew_max] * $electrical_margin <= $sram_input_slew} continue
-        set box [$term getBBox]
-        set macro_box [[$term getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ?
-                     [$macro_box yMin] / double($dbu) - 10 : [$macro_box yMax] / double($dbu) + 6}]
-        insert_buffer -load_pins $sta_pin -buffer_cell $macro_input_buffer -location [list $x $y] \
-            -buffer_name sram_in -net_name sram_in_net
-        incr count
-    }
-    puts "eco: $count buffers beside SRAM inputs"
-    return $count
-}
-
 # The hold repair puts delay cells next to the registers, and cells that
 # the repair adds get no wire estimate on this view. An SRAM input that a
 # cell weaker than the buffer drives from farther than this is therefore
@@ -243,11 +217,13 @@ proc buffer_far_sram_inputs {} {
     return [dict size $far]
 }
 
-# An SRAM input near its slew limit on the global route gets a buffer.
-# One beside the driver takes the net's slow SRAM inputs when the driver
-# is weaker than the buffer, and one beside the pin otherwise. The pins
-# are found first, since the resizer cannot insert cells while the
-# parasitics come from the global route (EST-0104).
+# An SRAM input near its slew limit gets a buffer. One beside the driver
+# takes the net's slow SRAM inputs when the driver is weaker than the
+# buffer, and one beside the pin otherwise. In run final-6 a buffer beside
+# the pin left a route-stage delay cell driving 1,391 um of wire through a
+# channel's mouth at 314 fF, against 300 fF. The pins are found first,
+# since the resizer cannot insert cells while the parasitics come from the
+# global route (EST-0104).
 proc slow_sram_inputs {} {
     global macro_input_buffer sram_input_slew electrical_margin cell_limits
     set buffer_limit [dict get $cell_limits $macro_input_buffer]
@@ -291,7 +267,7 @@ proc buffer_slow_sram_inputs {slow} {
             -buffer_name sram_in -net_name sram_in_net
     }
     set count [expr {[dict size $at_driver] + [llength $at_pin] / 2}]
-    puts "eco: $count buffers for SRAM inputs slow on the global route"
+    puts "eco: $count buffers for slow SRAM inputs"
     return $count
 }
 
@@ -345,6 +321,57 @@ proc buffer_electrical {{nets ""}} {
 }
 
 # ------------------------------------------------------------------
+# Late clock branches
+# ------------------------------------------------------------------
+# Routing every clock net again moves the latest flip-flops too. In run
+# final-6 echo bank 3's write_data[28] register arrived at 2.724 ns,
+# against the limit of 2.7 ns and 0.064 ns later than in run final-4,
+# behind an sg13g2_buf_8 leaf driver that drives 370 fF. Clock buffers on
+# the way to a register later than this that drive more than this load
+# are moved to the largest buffer.
+set late_clock_ns         2.55
+set late_clock_load_pf    0.2
+set late_clock_buffer     sg13g2_buf_16
+
+proc upsize_late_clock_buffers {} {
+    global late_clock_ns late_clock_load_pf late_clock_buffer
+    set scene [sta::find_scene slow]
+    set larger [[ord::get_db] findMaster $late_clock_buffer]
+    sta::worst_slack_cmd max
+    set buffers {}
+    foreach pin [all_registers -clock_pins] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict size $times] != 1} continue
+        set seconds [lindex [dict values [lindex [dict values $times] 0]] 0]
+        if {[sta::time_sta_ui $seconds] < $late_clock_ns} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver [cell_driver $net]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set input [$inst findITerm A]
+            } elseif {[string match sg13g2_*lgcp_* $master]} {
+                set input [$inst findITerm CLK]
+            } else {
+                break
+            }
+            if {$master ne $late_clock_buffer && ![dict exists $buffers $inst]} {
+                set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+                if {$load > $late_clock_load_pf} { dict set buffers $inst 1 }
+            }
+            set net [$input getNet]
+        }
+    }
+    foreach inst [dict keys $buffers] {
+        $inst swapMaster $larger
+    }
+    puts "eco: [dict size $buffers] clock buffers on late branches moved to $late_clock_buffer"
+    return [dict size $buffers]
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 remove_fillers
@@ -352,7 +379,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set sram_buffers [buffer_sram_inputs]
+set clock_upsized [upsize_late_clock_buffers]
+set sram_buffers [buffer_slow_sram_inputs [slow_sram_inputs]]
 set upsized [upsize_electrical]
 set driver_buffers [buffer_electrical]
 set macro_buffers [repair_block $eco_setup_margin_ns $eco_hold_margin_ns 1]
@@ -466,6 +494,14 @@ global_route_checked $reports/eco_congestion.rpt
 # once more after each round that changed anything. A buffer beside a weak
 # driver can leave the far end of such a wire near its limit, which the
 # next round buffers beside the pin.
+# The platform's layer values put Metal5 at 0.086 fF/um. A fit of run
+# final-6's extraction over its 10,156 routed nets longer than 100 um gave
+# 0.152, 0.163, 0.165 and 0.183 fF/um on Metal2 to Metal5, and the check
+# takes these values times the slow corner's 1.12.
+set route_check_capacitance {Metal2 1.70e-4 Metal3 1.83e-4 Metal4 1.85e-4 Metal5 2.05e-4}
+foreach {layer capacitance} $route_check_capacitance {
+    set_layer_rc -layer $layer -capacitance $capacitance
+}
 set route_upsized 0
 set route_buffers 0
 for {set route_round 0} {$route_round < 3} {incr route_round} {
@@ -524,5 +560,5 @@ report_check_types -max_slew -max_capacitance -violators -corner slow > $reports
 set channel [open $reports/eco_summary.txt w]
 puts $channel $before
 puts $channel $after
-puts $channel "eco nets_rerouted=$rerouted macro_buffers=$macro_buffers sram_buffers=$sram_buffers upsized=$upsized driver_buffers=$driver_buffers route_upsized=$route_upsized route_buffers=$route_buffers critical_buffers=$critical_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
+puts $channel "eco nets_rerouted=$rerouted clock_upsized=$clock_upsized macro_buffers=$macro_buffers sram_buffers=$sram_buffers upsized=$upsized driver_buffers=$driver_buffers route_upsized=$route_upsized route_buffers=$route_buffers critical_buffers=$critical_buffers antenna_rounds=$round rerouted_again=$rerouted_again drc_violations=$violations antenna_violations=$antennas"
 close $channel
