@@ -118,7 +118,7 @@ proc capacitance_limits {liberty} {
     return $limits
 }
 
-# The lowest input slew limit of the SRAM, in ns
+# The lowest slew limit in a Liberty file, in ns
 proc sram_slew_limit {liberty} {
     set channel [open $liberty]
     set limits {}
@@ -133,6 +133,7 @@ proc sram_slew_limit {liberty} {
 }
 
 set cell_limits [capacitance_limits $::env(CELL_LIB_SLOW)]
+set cell_input_slew [sram_slew_limit $::env(CELL_LIB_SLOW)]
 set sram_input_slew [sram_slew_limit $::env(SRAM_LIB_SLOW)]
 
 # Drivers that got a buffer keep the routed wire's parasitics on the
@@ -140,8 +141,14 @@ set sram_input_slew [sram_slew_limit $::env(SRAM_LIB_SLOW)]
 # judged a second time.
 set buffered_drivers {}
 
+# A net whose load passes this share of its driver's limit also has the
+# slew at its cell inputs judged with the margin. In run eco-14 an
+# sg13g2_o21ai_1 drove 166 fF, well inside its 300 fF, at 2.51 ns of slew
+# against 2.507 ns.
+set slew_check_share 0.3
+
 proc violating_nets {} {
-    global cell_limits electrical_margin buffered_drivers
+    global cell_limits electrical_margin buffered_drivers cell_input_slew slew_check_share
     set scene [sta::find_scene slow]
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -150,8 +157,20 @@ proc violating_nets {} {
         if {$driver eq "" || [dict exists $buffered_drivers [$driver getInst]]} continue
         set master [[[$driver getInst] getMaster] getName]
         if {![dict exists $cell_limits $master]} continue
+        set limit [dict get $cell_limits $master]
         set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
-        if {$load * $electrical_margin > [dict get $cell_limits $master]} { dict set nets $net 1 }
+        if {$load * $electrical_margin > $limit} {
+            dict set nets $net 1
+        } elseif {$load > $slew_check_share * $limit} {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+                set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                if {$pin ne "" && [get_property $pin slew_max] * $electrical_margin > $cell_input_slew} {
+                    dict set nets $net 1
+                    break
+                }
+            }
+        }
     }
     utl::teeStringBegin
     report_check_types -max_slew -violators -corner slow
