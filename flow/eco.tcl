@@ -88,9 +88,11 @@ set electrical_buffer sg13g2_buf_8
 
 # The full reroute below lengthens some wires. In run eco-11 six drivers
 # that had met their capacitance limit before it ended up to 10% over,
-# and SRAM inputs up to 13% over their slew limit. Loads and SRAM input
-# slews are therefore judged against their limits divided by this factor.
-set electrical_margin 1.15
+# and SRAM inputs up to 13% over their slew limit. In run eco-15, with a
+# margin of 1.15, a gate that had passed its check reached 2.66 ns of
+# slew against 2.507 ns. Loads and slews are therefore judged against
+# their limits divided by this factor.
+set electrical_margin 1.3
 
 # Output capacitance limit of each cell in a Liberty file, in pF
 proc capacitance_limits {liberty} {
