@@ -135,8 +135,8 @@ $(BUILD)/route.odb: $(SIGS)/route.sig | $(LOGS) $(REPORTS)
 	INPUT=$(BUILD)/cts.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 	cat $(REPORTS)/route_global.txt $(REPORTS)/route_summary.txt
 
-# Repair at the slow and fast corners on extracted wires, rerouting
-# only the nets it touches
+# Repair at the slow and fast corners on extracted wires, then route
+# every signal net again
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(SIGS)/eco.sig | $(LOGS) $(REPORTS)
 	INPUT=$(BUILD)/route.odb OUTPUT=$@ SDC=$(SDC_FUNC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

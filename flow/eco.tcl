@@ -88,10 +88,11 @@ set electrical_buffer sg13g2_buf_8
 
 # The full reroute below lengthens some wires. In run eco-11 six drivers
 # that had met their capacitance limit before it ended up to 10% over,
-# and SRAM inputs up to 13% over their slew limit. In run eco-15, with a
-# margin of 1.15, a gate that had passed its check reached 2.66 ns of
-# slew against 2.507 ns. Loads and slews are therefore judged against
-# their limits divided by this factor.
+# and SRAM inputs up to 13% over their slew limit. With a margin of 1.15,
+# a delay cell and a gain buffer that the check had passed still ended 5%
+# and 2% over in runs final-6 and final-7, so their loads had grown by
+# more than 17%. Loads and slews are therefore judged against their limits
+# divided by this factor.
 set electrical_margin 1.3
 
 # Output capacitance limit of each cell in a Liberty file, in pF
