@@ -136,10 +136,10 @@ Port         Edge   Provided by the chip
 The ``clk`` tree is rooted at the centre of the block and fed from the south
 pin. Its insertion delay target and the early tap of the SRAM clock pins are
 set in the specification, section 11, so that the block balances with the
-deserializer and detector. On the routed block of run final-4, with
+deserializer and detector. On the routed block of run final-9, with
 extracted parasitics at the slow corner, the flip-flops' latency runs from
-1.699 ns to 2.660 ns with a mean of 2.299 ns, and the SRAM clock pins lead
-that mean by 0.375 ns to 0.521 ns.
+1.712 ns to 2.604 ns with a mean of 2.282 ns, and the SRAM clock pins lead
+that mean by 0.347 ns to 0.476 ns.
 The block is timed with 3% of each period as setup uncertainty and 50 ps as
 hold uncertainty, and the jitter of the chip's clocks must stay within them.
 ``rst_n`` is released inside through a two-stage synchronizer, and

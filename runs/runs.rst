@@ -53,6 +53,17 @@ route-7     23941de   routed       −0.305    −0.550     −0.148    0       
 eco-10      08d05f5   eco, routed  −0.414    .          +0.014    0         0    on route-7
 final-5     eco-10    routed       −0.118    .          +0.046    0         0    hold met, setup open
 eco-11      39f9734   eco, routed  −0.300    .          −0.015    0         0    123 SRAM input buffers
+eco-12      39f9734   eco, routed  −0.148    .          +0.032    0         6    on route-6, 17 pins over
+eco-13      24d1da3   eco, routed  −0.153    .          +0.036    0         6    margin 1.15, 1 pin over
+final-6     eco-13    routed       +0.098    .          +0.062    0         0    1 pin over, insertion 2.724
+eco-14      7ef3764   eco, routed  +0.096    .          +0.024    0         0    global route check
+final-7     eco-14    routed       +0.186    .          +0.067    0         0    4 pins within 2% over
+eco-15      b6bfa36   eco, routed  +0.156    .          +0.041    0         8    9 pins over, not signed off
+touch-1     eco-14    eco trial    .         .          .         .         .    819,083 at 90% of pass
+eco-16      e2d0693   eco, routed  +0.018    .          +0.025    0         0    1 pin over
+final-8     eco-16    routed       +0.090    .          +0.051    0         0    1 pin over, insertion 2.554
+eco-17      6920fa5   eco, routed  +0.137    .          +0.030    0         6    margin 1.3, no pin over
+final-9     eco-17    routed       +0.204    .          +0.065    0         0    SIGNOFF PASS, insertion 2.604
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -119,3 +130,17 @@ again has 11 pins over a limit against eco-10's 26 (three table SRAM
 inputs still at up to 1.07 ns), setup −0.300 ns and hold −0.015 ns at the
 fast corner. It was not finished or signed off, and the stage at that
 commit has not run on route-6.
+
+Runs eco-12 to eco-16 are the eco stage on route-6's database at the
+commits named, each from ``make THREADS=7 eco`` or ``make THREADS=8 eco``
+in a build folder of its own. Run eco-12 is the stage at ``39f9734``; runs
+eco-13 and final-6 (``runs/final-6.rst``) judge loads and slews with a
+margin; runs eco-14 and final-7 (``runs/final-7.rst``) judge them again on
+the stage's own global route and buffer one-size gates on setup paths.
+Run eco-15 also moves late clock branches to the largest buffer and takes
+Metal5's capacitance from a fit of final-6's extraction, and run eco-16
+judges cell input slews with the margin as well (``runs/final-8.rst``).
+Run touch-1 tried to mend eco-14's last four pins on the routed database
+with an incremental route, and was stopped (``runs/final-8.rst``).
+Run eco-17 raises the margin to 1.3 (commit ``6920fa5``), and run final-9
+signs it off with verdict SIGNOFF PASS (``runs/final-9.rst``).

@@ -10,9 +10,9 @@ and an AHB-Lite slave loads the delay tables, gates and weights. The design is
 specified in `doc/specification.rst` and `doc/interface.rst`, and chip
 integration is described in `doc/integration.rst`.
 
-![Routed block of run final-4](doc/images/routed.png)
+![Routed block of run final-9](doc/images/routed.png)
 
-The picture shows the final database of run final-4: the macros in grey, the
+The picture shows the final database of run final-9: the macros in grey, the
 four row groups in red, orange, green and blue, the echo buffer in purple, the
 table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
 repair and other cells in light grey. It is made by `flow/layout_picture.py`
@@ -20,37 +20,36 @@ repair and other cells in light grey. It is made by `flow/layout_picture.py`
 
 ## Status
 
-The block is **not signed off**. The flow runs from RTL to a routed GDS at full
-size. The latest full `signoff` run (run final-4, `runs/final-4.rst`, recorded
-in `runs/signoff.csv`) passes DRC, LVS, the netlist-against-RTL check, the
-clock check, setup and hold at every corner and in both modes, and every
-other check but the slew and capacitance limits, which stand in
-`signoff/pending`. Its verdict reads FAIL only because the slack check's
-pending row was still in place, and the row is removed since. Run final-4 is
-the `eco` stage at commit `b6eeb0b` on the route database of run route-6
-(the flow at commit `928fbae` from an empty build folder), finished and
-signed off with the own checks by `make signoff`. The hand-off views
-(`make views`) were built from that database. The RTL was frozen at commit
-`ba895fa` and changed once since, at commit `9ad1c2d`, for the
-netlist-against-RTL check. The outline (core 2,437.9 µm × 1,625.4 µm, die
-2,472.1 µm × 1,648.1 µm, width 1.5 times the height) is derived in section
-13.3 of the specification from the measured starting utilization.
+The block passes the full `signoff` run with verdict **SIGNOFF PASS**
+(run final-9). Two targets of the project's own stay open, the SRAM clocks'
+lead and the cell count (`signoff/pending`). The flow runs from RTL to a
+routed GDS at full size.
+The latest full `signoff` run (run final-9, `runs/final-9.rst`, recorded in
+`runs/signoff.csv`) passes every check, with setup and hold met at every
+corner and in both modes and no pin over its slew or capacitance limit.
+Run final-9 is the `eco` stage at commit `6920fa5` on the route database
+of run route-6 (the flow at commit `928fbae` from an empty build folder),
+finished and signed off with the own checks by `make signoff`, and the
+hand-off views (`make views`) were built from that database. The RTL was
+frozen at commit `ba895fa` and changed once since, at commit `9ad1c2d`,
+for the netlist-against-RTL check. The outline (core 2,437.9 µm ×
+1,625.4 µm, die 2,472.1 µm × 1,648.1 µm, width 1.5 times the height) is
+derived in section 13.3 of the specification from the measured starting
+utilization.
 
 The `eco` stage repairs both corners on the routed block's extracted wires
 and routes every signal net again. It extracts as sign-off does, with each
 cut at the tech LEF's resistance and the capacitance scaled by 1.12 at the
-slow corner and 0.88 at the fast one (`flow/extract.tcl`, commit
-`0df02d6`). Before that change the flow read setup about 0.45 ns better
-than sign-off (`runs/eco-8.rst`). The finish stage and the slow and fast
-timing views use the same extraction.
-
-The main branch holds one change that has not been signed off: commit
-`39f9734` buffers SRAM inputs beside the pin in the `eco` stage. It was
-tried as run eco-11 on route-7's database (`runs/runs.rst`), where the eco
-stage's own view after routing again had 11 pins over a limit against 26
-without it, and hold −0.015 ns at the fast corner. Run final-5
-(`runs/final-5.rst`) tried SRAM clock taps aimed 0.08 ns earlier; setup and
-insertion came out worse, and that change is reverted (commit `3683c97`).
+slow corner and 0.88 at the fast one (`flow/extract.tcl`). Because the
+full reroute moves loads by more than 17%, it judges loads and slews
+against their limits divided by 1.3, once on the extracted wires and again
+on its own global route, with Metal5's capacitance taken from a fit of the
+extraction (`runs/final-6.rst` to `runs/final-9.rst`). Echo SRAM 0, the
+table SRAM and echo SRAMs 3 and 4 face their pins into channels open at
+one end, so wires to those pins run up to 1,250 µm longer than the pins'
+distance. The last pins move with every change to the stage: runs eco-13 to
+eco-16 each left one to nine pins over a limit, in different places, so
+eco-17's clean result gives later changes no margin to count on.
 
 The drc check runs the kit's main rules. Its extra rule sets are left out
 (`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release run
@@ -64,42 +63,43 @@ below. Runs are recorded in `runs/runs.rst`.
 |---|---|---|---|---|
 | Beam samples per cycle | 1.0 | 1.0 | bench `workload` | met |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | `signoff --only` in CI | met |
-| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-4 | met |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-9 | met |
 | Netlist against RTL | proved or simulated equal | 14,045 of 14,253 registers proved, the other 208 equal in 64 random runs of 20,000 cycles | final-2 | met |
 | Placed setup WNS, slow corner, ideal clocks | at least −0.376 ns (5% of 7.52 ns) | −0.010 ns, one endpoint | trial-9 | met |
-| Setup after routing, every corner and mode | no negative slack | +0.090 ns (slow corner, func) | final-4 | met |
-| Hold and removal, every corner and mode | no negative slack | hold +0.055 ns (fast corner, both modes) | final-4 | met |
-| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.660 ns max, 2.299 ns mean, skew 0.961 ns | final-4, `make clock-report` | met |
-| SRAM clocks ahead of the flip-flops | 0.5 ± 0.1 ns | 0.375 to 0.521 ns, echo SRAMs 5 and 6 outside | final-4, `make clock-report` | open |
-| Clock-pin slew, typical corner | at most 150 ps | 113 ps at most | final-4 | met |
-| Slew and capacitance limits | none over | 25 pins over slew, 2 over capacitance (slow corner): SRAM inputs behind hold delay cells, two gain buffers | final-4 | open |
-| Scan shift through every chain of the routed netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-4, `make scan-shift` | met |
+| Setup after routing, every corner and mode | no negative slack | +0.204 ns (slow corner, func) | final-9 | met |
+| Hold and removal, every corner and mode | no negative slack | hold +0.065 ns (fast corner, both modes) | final-9 | met |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.604 ns max, 2.282 ns mean, skew 0.892 ns | final-9, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops | 0.5 ± 0.1 ns | 0.347 to 0.476 ns, six of the seven echo SRAMs outside | final-9, `make clock-report` | open |
+| Clock-pin slew, typical corner | at most 150 ps | 131 ps at most | final-9 | met |
+| Slew and capacitance limits | none over | none over, every corner and mode | final-9 | met |
+| Scan shift through every chain of the routed netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-9, `make scan-shift` | met |
 | Four-state reset simulation | no control output unknown after reset | pass | synthesized netlist, `make reset-check` | met |
 | Die aspect | width 1.5 × height | 1.5000 (2,472.1 × 1,648.1 µm) | final-2 | met |
 | Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
-| Routing and antennas | no router violation, no antenna violation | sign-off 0 and 0; the flow's router reports 6 shorts at an SRAM's VSS pin | final-4 | met at sign-off |
+| Routing and antennas | no router violation, no antenna violation | sign-off 0 and 0; the flow's router reports 6 shorts at an SRAM's VSS pin | final-9 | met at sign-off |
 | Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated, TopMetal2 empty | final-2 | met |
-| Static IR drop per rail | under 3% | 0.072% (0.86 mV) worst, from the 704 and 726 TopMetal2 feed points | final-4 | met |
-| DRC | no marker | 0 markers, the kit's main rules | final-4 | met |
-| LVS | every pin on its net | 241,302 instances, 95,538 nets and 539 ports compared, no fault | final-4 | met |
-| Idle standard-cell power | at most 15% of full load | 6.5% (14.03 of 216.78 mW, typical corner, extracted) | final-4, `make power-idle` | met |
+| Static IR drop per rail | under 3% | 0.072% (0.86 mV) worst, from the 704 and 726 TopMetal2 feed points | final-9 | met |
+| DRC | no marker | 0 markers, the kit's main rules | final-9 | met |
+| LVS | every pin on its net | 241,287 instances, 95,708 nets and 539 ports compared, no fault | final-9 | met |
+| Idle standard-cell power | at most 15% of full load | 6.5% (14.05 of 217.03 mW, typical corner, extracted) | final-9, `make power-idle` | met |
 | Cell count | about 32,000 (plan) | 65,075 logic cells | final-2 | missed, planned size moved to the measurement |
 
-The open items and their causes, from `runs/final-4.rst`:
+The open items and their causes:
 
-- SRAM data inputs miss their 0.595 ns slew limit behind delay cells that
-  the eco stage's hold repair placed 230 to 510 µm from the pin. New cells
-  get no wire estimate on the extracted view, so the repair does not see
-  their wires. Commit `39f9734` buffers such inputs beside the pin and has
-  not been signed off. Two gain buffers drive 616 fF against 600 fF.
-- Echo SRAMs 5 and 6 are clocked 0.375 and 0.386 ns ahead of the
-  flip-flops' mean after routing, where the tree aims for 0.5 ± 0.1 ns on
-  placement estimates. Aiming 0.08 ns earlier (run final-5) cost setup and
-  insertion.
+- The echo SRAMs are clocked 0.347 to 0.386 ns ahead of the flip-flops'
+  mean after routing (run final-9), where the tree aims for 0.5 ± 0.1 ns
+  on placement estimates. The eco stage's late clock buffers pull the mean
+  earlier and the full reroute spreads the SRAM branches. Without those
+  buffers (run final-7) one SRAM was 1 ps outside and insertion 2.683 ns;
+  aiming the taps 0.08 ns earlier (run final-5) cost setup and insertion.
+- The cell count is about twice the plan's estimate (row cell_count).
 - The detailed router of the eco stage ends with six shorts between an echo
   clock net and the Metal4 VSS pin at echo SRAM 5's edge, which sign-off's
   routing check, DRC and LVS do not find. Which reading is right has not
   been settled.
+- Mending the last pins on the routed database with an incremental route
+  fails on this block (run touch-1, `runs/final-8.rst`), so every eco
+  change is judged only after a full reroute of about 50 minutes.
 
 Four mutants of the CI draw survive within the bars. Each changes no output
 of the block, as far as the bench and a reading of the RTL show: the table
