@@ -45,8 +45,9 @@ the path read +0.020 ns at the repair and −0.148 ns after routing again.
 Commit ``24d1da3`` judges loads against each cell's Liberty capacitance
 limit divided by 1.15, and SRAM input slews against 0.595 ns divided by
 1.15. A driver that got a buffer is not judged again on the stale
-parasitics of its short net, which in eco-12 had put a second
-``sg13g2_buf_8`` behind 16 drivers. An SRAM input that a cell weaker than
+parasitics of its short net. A test on eco-11's database showed that a
+buffered driver still reads its old load, and eco-12 added its 16
+buffers beside drivers a second time after the timing repair. An SRAM input that a cell weaker than
 ``sg13g2_buf_4`` drives from more than 120 µm gets a buffer beside the
 driver.
 
