@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Ceiling at twice the planned 32,000 cells
+# Twice the requirement's estimate of 32,000 cells; synthesis is held
+# to 1.5 times this setting
 cells = 64000
 
 [limits]
@@ -76,3 +77,15 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_beam_samples_per_cycle"
 min    = 1.0
+
+# Outline frozen at RTL freeze from the 54% starting utilization: core
+# 2,437.9 x 1,625.4 um, die 2,472.12 x 1,648.08 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4074300
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49
+max    = 1.51
