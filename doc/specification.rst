@@ -454,11 +454,10 @@ static IR drop.
 The ``clk`` tree is rooted at the centre of the middle band and fed from the
 ``clk`` pin on the south edge. The library's fanout limit of 8 binds the tree.
 Insertion delay at the slow corner must stay under 2.7 ns, to balance with the
-deserializer and detector. The eight SRAM clock pins are tapped about 0.5 ns
-earlier than the flip-flops, because the macros need up to 1.05 ns of input
-hold at the slow corner and their read data arrives 5.2 to 5.5 ns after the
-clock. The block is flat, so it has no hierarchy to time flat and no flat
-timing across levels is needed.
+deserializer and detector. The eight SRAM clock pins are tapped ahead of the
+flip-flops, because the macros' input hold is longer than a flip-flop's
+clock-to-Q, and section 11.1 derives how far ahead. The block is flat, so it
+has no hierarchy to time flat and no flat timing across levels is needed.
 
 The tree is built as follows. Two 16x repeaters carry the clock from the pin
 to the root, where the four root gates, their enable registers, the input
@@ -471,15 +470,92 @@ routed on Metal4 and Metal5 only. The SRAM clock pins are kept out of the
 tree builder, which would balance them with the flip-flops. After the tree,
 each SRAM gets a chain of three 16x repeaters from its domain's root (the
 echo gate, or the ungated branch for the table SRAM) to a repeater beside its
-clock pin, and each chain head is padded until the macros arrive 0.5 ns ahead
-of the flip-flops' mean latency, within 0.1 ns. Before that, every branch
-whose flip-flops arrive on average more than 0.1 ns before those of the lane
-branch, the largest, gets 16x buffers at its head until it is within reach or
-its latest flip-flop nears the insertion limit. Port budgets count from the
-flip-flops' mean latency, so registers on port paths must be clocked within
-300 ps of it, and any still early get buffers in front of their clock pins.
-``make clock-report`` measures latency, skew and the SRAMs' lead on the
-routed database.
+clock pin. A chain head is padded only while its macros lead by more than the
+centre of the slow window plus a quarter of its width (4.06 ns), which no
+chain reaches. Before that, every branch whose flip-flops arrive on average
+more than 0.1 ns before those of the lane branch, the largest, gets 16x
+buffers at its head until it is within reach or its latest flip-flop nears
+the insertion limit. Port budgets count from the flip-flops' mean latency, so
+registers on port paths must be clocked within 300 ps of it, and any still
+early get buffers in front of their clock pins.
+
+``make clock-report`` measures the routed database at the slow and fast
+corners. It gives latency and skew for each clock, for each top-level branch
+(the ungated branch and the four root gates) and for the flip-flops of each
+clock gate, and it holds all eight SRAMs, the seven echo SRAMs and the table
+SRAM, to the lead windows of section 11.1.
+
+11.1 SRAM clock lead
+--------------------
+
+The lead of an SRAM is the flip-flops' mean clock latency minus the latency
+of its ``A_CLK`` pin, both taken as the mean of early and late arrival. The
+lead serves four kinds of path: register to macro input (hold and setup) and
+``A_DOUT`` to the capture register (setup and hold). The window is derived
+for registers clocked at the flip-flops' mean and placed at the macro pins,
+with no delay cell between them, so that hold at the macro inputs needs no
+repair.
+
+The figures below are read from the kit's Liberty views of the SRAM and the
+standard cells at the design's slews: ``A_CLK`` 40 ps at the slow corner and
+20 ps at the fast corner, data pins 75 ps and 30 ps, ``A_DOUT`` loads of 5 to
+12 fF. Times are in ns, and each is the larger of rise and fall where a bound
+needs the larger.
+
+=====================================  ==============  ==============
+Figure                                 Slow            Fast
+=====================================  ==============  ==============
+``A_DIN``, ``A_BM`` hold               1.00            0.39
+``A_ADDR`` hold                        0.81            0.33
+``A_MEN``, ``A_WEN``, ``A_REN`` hold   0.38            0.18
+``A_MEN``, ``A_WEN`` setup             0.48            0.22
+``A_ADDR`` setup                       −0.56           −0.17
+``A_DIN``, ``A_BM`` setup              −0.78           −0.25
+``A_CLK`` to ``A_DOUT``                5.07 to 5.20    1.86 to 1.90
+``sg13g2_sdfrbpq_1`` CLK to Q          0.31 to 0.36    0.13 to 0.15
+``sg13g2_sdfrbpq`` D setup             0.35            0.13
+``sg13g2_sdfrbpq`` D hold              −0.23           −0.10
+=====================================  ==============  ==============
+
+The period T is 7.52 ns, the setup uncertainty 0.2256 ns and the hold
+uncertainty 0.05 ns. Early cell and net delays are derated by 0.95 and late
+ones by 1.05. On the clock paths this costs O = 0.1 M − CRPR in all, where M
+is the flip-flops' mean latency and CRPR the credit for the path that the
+register and the SRAM share. Run final-9 gives O = 0.228 − 0.108 = 0.12 ns at
+the slow corner and 0.095 − 0.051 = 0.044 ns at the fast corner. Each path
+then bounds the lead L as the table gives.
+
+=========================  ================================================  ========  ========
+Path                       Bound                                             Slow      Fast
+=========================  ================================================  ========  ========
+``A_DIN`` hold             L ≥ (hold + 0.05 − 0.95 CLK-to-Q + O) / 1.05      ≥ 0.84    ≥ 0.35
+``A_ADDR`` hold            as above                                          ≥ 0.66    ≥ 0.29
+Enable hold                as above                                          ≥ 0.25    ≥ 0.15
+``A_DOUT`` setup           L ≥ (1.05 DOUT + setup + 0.2256 + O − T) / 1.05   ≥ −1.30   ≥ −4.88
+Enable setup               L ≤ (T − 0.2256 − setup − 1.05 CLK-to-Q − O)      ≤ 6.65    ≤ 7.24
+                           / 0.95
+``A_DOUT`` hold            L ≤ (0.95 DOUT − hold − 0.05 − O) / 0.95          ≤ 5.13    ≤ 1.86
+=========================  ================================================  ========  ========
+
+``A_DIN`` hold sets the lower bound at both corners and ``A_DOUT`` hold at
+the capture registers sets the upper one. Input setup leaves more room, less
+the delay of any gate in front of the pin. The windows are as follows.
+
+======  ============  ============  ==============
+Corner  Window        Centre        Tolerance
+======  ============  ============  ==============
+slow    0.84 to 5.13  2.985         ±2.145
+fast    0.35 to 1.86  1.105         ±0.755
+======  ============  ============  ==============
+
+A register that is clocked earlier than the mean needs that much more lead,
+and one clocked later needs less. A lead below the window is still legal
+timing when hold repair puts delay cells before the macro pins, and sign-off
+checks that. The fast window binds the tree, because the 16x chains speed up
+less than the loaded leaf tree at the fast corner. In run final-9 the leads
+are 0.347 to 0.476 ns at the slow corner and 0.079 to 0.120 ns at the fast
+corner, so every SRAM lies below both windows, and hold repair has put 664
+delay cells before the macro inputs.
 
 12 Scan
 =======
