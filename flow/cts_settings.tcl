@@ -34,8 +34,18 @@ set macro_clock_pin         A_CLK
 set macro_branch_buffer     sg13g2_buf_16
 set macro_repeater_um       600
 set macro_pad_limit         8
-set macro_early_ns          0.5
-set macro_tap_tolerance_ns  0.1
+
+# Window of the SRAM clock pins' lead on the flip-flops' mean latency,
+# at the slow corner and at the fast corner
+set macro_lead_min_ns       0.84
+set macro_lead_max_ns       5.13
+set macro_lead_fast_min_ns  0.35
+set macro_lead_fast_max_ns  1.86
+
+# The tree stage aims at the centre of the slow window. The chains
+# cannot lead by that much, so it pads none of them.
+set macro_early_ns          [expr {($macro_lead_min_ns + $macro_lead_max_ns) / 2}]
+set macro_tap_tolerance_ns  [expr {($macro_lead_max_ns - $macro_lead_min_ns) / 2}]
 
 # Clock wires are estimated on the layer that they are routed on
 set clock_estimate_layer    Metal4
