@@ -122,6 +122,19 @@ from   = ["core_read_data", "core_error"]
 reason = "clk registers written before core_acknowledge rises and held until the request falls, used by the bus side only once u_ahb.u_acknowledge_sync shows the acknowledge"
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# Power and IR drop are judged at full load, over the window of the
+# sustained run in which all six gates are open. The testbench prints
+# its bounds as FIGURE lines, the same that the idle power test reads.
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "typ_1p20V_25C"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
 # The kit's main rules run; its extra rule sets are left out, as a
