@@ -252,12 +252,12 @@ power-sources-bad: $(BUILD)/floorplan.odb | $(LOGS)
 
 # Idle against full-load standard-cell power on the final database
 power-idle: $(BUILD)/final.odb $(BUILD)/final.spef
-	$(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef
+	$(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef --threads $(THREADS)
 
 # The check must reject an idle window moved into the firing.
 power-idle-bad: $(BUILD)/final.odb $(BUILD)/final.spef
 	mkdir -p build/power
-	if $(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef \
+	if $(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef --threads $(THREADS) \
 	    --windows tests/cases/power/idle_in_firing.txt --out build/power/bad > build/power/bad.log 2>&1; then \
 	    echo "idle_power.py passed an idle window inside the firing"; exit 1; fi
 	grep "^FAIL ratio" build/power/bad.log

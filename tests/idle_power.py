@@ -18,7 +18,6 @@ SPEF = os.path.join(ROOT, "build", "beamformer", "final.spef")
 SDC = os.path.join(ROOT, "constraints", "beamformer_func.sdc")
 SCRIPT = os.path.join(ROOT, "flow", "power_idle.tcl")
 
-THREADS = 4
 LIMIT_PCT = 15.0
 
 # A register without a trace gets OpenSTA's propagated estimate. Only a
@@ -105,7 +104,7 @@ def window_bounds(figures, source):
 # ------------------------------------------------------------------
 # Traced bench
 # ------------------------------------------------------------------
-def build_bench(design, out):
+def build_bench(design, out, threads):
     trace = os.path.join(out, "bench.vcd")
     wrapper = os.path.join(out, f"{WRAPPER}.sv")
     with open(wrapper, "w") as source:
@@ -129,7 +128,7 @@ def build_bench(design, out):
         if not os.path.isfile(model):
             fail(f"kit model {model} not found")
 
-    command = ["verilator", "--binary", "--timing", "--trace", "-j", str(THREADS), "-Wno-fatal", "-DFUNCTIONAL",
+    command = ["verilator", "--binary", "--timing", "--trace", "-j", str(threads), "-Wno-fatal", "-DFUNCTIONAL",
                "--top-module", WRAPPER, "-Mdir", os.path.join(out, "obj"), wrapper,
                *design["bench"]["files"], *design["files"], *models]
     run(command, os.path.join(out, "bench_build.log"))
@@ -149,7 +148,7 @@ def run_bench(binary, period_ns, out):
 # ------------------------------------------------------------------
 # Netlist names
 # ------------------------------------------------------------------
-def openroad(log, database, spef, **settings):
+def openroad(log, database, spef, threads, **settings):
     kit = kit_views()
     env = dict(os.environ)
     env.update(
@@ -164,7 +163,7 @@ def openroad(log, database, spef, **settings):
     for name in [*env["LIB_FILES"].split(), env["RC_FILE"], SCRIPT]:
         if not os.path.isfile(name):
             fail(f"{name} not found")
-    run(["openroad", "-exit", "-no_init", "-threads", str(THREADS), SCRIPT], log, env=env)
+    run(["openroad", "-exit", "-no_init", "-threads", str(threads), SCRIPT], log, env=env)
 
 
 class Netlist:
@@ -428,12 +427,12 @@ def cut_windows(trace_path, bounds, netlist, out):
 # ------------------------------------------------------------------
 # Power of each window
 # ------------------------------------------------------------------
-def measure(window, out, database, spef, traced_path, traced_count):
+def measure(window, out, database, spef, threads, traced_path, traced_count):
     log = os.path.join(out, f"{window.name}_power.log")
     report = os.path.join(out, f"{window.name}_power.json")
     if os.path.exists(report):
         os.remove(report)
-    openroad(log, database, spef, VCD=window.path, SCOPE=SCOPE, REPORT=report, TRACED=traced_path)
+    openroad(log, database, spef, threads, VCD=window.path, SCOPE=SCOPE, REPORT=report, TRACED=traced_path)
     with open(log) as power_log:
         text = power_log.read()
 
@@ -534,7 +533,10 @@ def main():
     extraction.add_argument("--no-spef", action="store_true", help="estimate parasitics from placement instead")
     parser.add_argument("--windows", help="file of FIGURE lines that replace the window bounds of the run")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "power"), help="output folder")
+    parser.add_argument("--threads", type=int, help="threads of Verilator and OpenROAD, the flow's THREADS")
     arguments = parser.parse_args()
+    if arguments.threads is None or arguments.threads < 1:
+        fail("no thread count given: pass --threads N, as make does with its THREADS")
     out = os.path.abspath(arguments.out)
     database = os.path.abspath(arguments.database)
     spef = None if arguments.no_spef else os.path.abspath(arguments.spef)
@@ -564,7 +566,7 @@ def main():
 
     # Simulation
     step = time.monotonic()
-    binary, trace = build_bench(design, out)
+    binary, trace = build_bench(design, out, arguments.threads)
     figures = run_bench(binary, period_ns, out)
     bounds = override or window_bounds(figures, "the bench log")
     print(f"bench     {RUN} run traced in {elapsed(step)}", flush=True)
@@ -572,7 +574,7 @@ def main():
     # Names and window traces
     step = time.monotonic()
     names_path = os.path.join(out, "names.txt")
-    openroad(os.path.join(out, "names.log"), database, None, NAMES=names_path)
+    openroad(os.path.join(out, "names.log"), database, None, arguments.threads, NAMES=names_path)
     netlist = Netlist(names_path)
     windows, pins, bits, repeats = cut_windows(trace, bounds, netlist, out)
     named = set(pins)
@@ -604,7 +606,7 @@ def main():
     results = {}
     for name in WINDOWS:
         step = time.monotonic()
-        results[name] = measure(windows[name], out, database, spef, traced_path, len(leaf_pins))
+        results[name] = measure(windows[name], out, database, spef, arguments.threads, traced_path, len(leaf_pins))
         print(f"power     {name} window measured in {elapsed(step)}", flush=True)
     report(windows, results, period_ns, database, spef)
 
