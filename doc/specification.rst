@@ -408,6 +408,35 @@ SCE, so every register shifts in scan mode.
 Idle standard-cell power (clocks running, no firing, after the drain) must be
 at most 15% of the full-load power of the sustained workload.
 
+Both figures come from the ``workload`` run of the testbench, which prints the
+bounds of two windows. The full-load window is the stretch in which all six
+gates are open and a sample word arrives every six cycles, the same stretch
+over which the testbench counts beam samples per cycle. The idle window
+follows the drain. The windows of that run are listed below.
+
+=========  ============================================  ======  ========================
+Window     Bounds printed by the testbench               Cycles  Time (ns)
+=========  ============================================  ======  ========================
+full load  ``workload_start_ns`` to ``workload_end_ns``  3,600   48,511.52 to 75,583.52
+idle       ``idle_start_ns`` to ``idle_end_ns``          1,800   75,959.52 to 89,495.52
+=========  ============================================  ======  ========================
+
+Sign-off's power and static IR-drop checks take their activity from the
+full-load window, so the grid is judged at full load. The own power test
+(``make power-idle``) uses the same netlist, parasitics, typical corner
+(``typ_1p20V_25C``) and full-load window, and takes its idle figure from the
+idle window. It compares standard-cell power, clock tree included and macros
+left out.
+
+The two full-load figures differ in how activity is found. Sign-off counts
+the toggles of every pin in a zero-delay simulation of the final netlist. The
+own test traces ports and registers in a simulation of the RTL and lets
+OpenSTA propagate activity through the combinational logic, which gives a
+higher figure. On the databases of run final-9 the full-load standard-cell
+power was 159.5 mW at sign-off (198.8 mW with the macros) and 217.0 mW in the
+own test, most of the difference being combinational (31.4 against 71.1 mW).
+The own test gave 14.1 mW idle, 6.5% of its full load.
+
 10 Floorplan
 ============
 
