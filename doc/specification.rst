@@ -688,3 +688,29 @@ derate, or about 2 ns with the early macro clock, so DOUT goes straight into
 flip-flops. Placed timing at the slow corner, with scan, clock gates, 5% OCV
 and uncertainty, must come within 5% of the period (−0.376 ns) at the trial
 netlist.
+
+14 Implementation flow
+======================
+
+The flow runs under make in the stages below, each from the database of the
+one before, and each runs again only when the content of its inputs changes.
+
+============  =========================  ==========================================
+Stage         Script                     Database
+============  =========================  ==========================================
+synthesis     ``flow/synth.tcl``         ``synth.v``
+floorplan     ``flow/floorplan.py``      ``floorplan.odb``, with the power grid
+placement     ``flow/global_place.tcl``  ``global_place.odb``, then ``place.odb``
+scan          ``flow/scan_stitch.py``    ``scan.odb``
+clock tree    ``flow/cts.tcl``           ``cts.odb``
+route         ``flow/route.tcl``         ``route_global.odb``, then ``route.odb``
+eco           ``flow/eco.tcl``           ``eco.odb``
+finish        ``flow/finish.tcl``        ``final.odb`` with DEF, netlist and SPEF
+============  =========================  ==========================================
+
+Every stage, the views and the sign-off run use 8 threads, which is make's
+default (``THREADS`` in ``flow/settings.mk``). The detailed router divides
+its work by thread, so its result, and every stage after it, can differ
+between thread counts, and a run repeats another exactly only at the same
+count. Eight threads leave the rest of a 15-core machine to
+a second run or to the testbench beside it.

@@ -314,12 +314,10 @@ foreach net [$block getNets] {
 puts "clock nets split for fanout: $split new buffers"
 
 # A cluster can take a few flip-flops far from the rest of its branch,
-# and one buffer then drives them over a millimetre of wire. This
-# happens on leaf nets (186 ps of clock-pin slew at the typical corner
-# in run final-1) and on upper nets of the tree too (297 ps on a flip-flop
-# 1,144 um from a level-4 buffer in run final-2). The flip-flops of any
-# clock net that lie beyond reach of its driver get a buffer of their own
-# at their centre.
+# and one buffer then drives them over a millimetre of wire, on leaf nets
+# and on the upper nets of the tree alike. The flip-flops of any clock
+# net that lie beyond reach of its driver get a buffer of their own at
+# their centre.
 set reach_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

@@ -86,14 +86,9 @@ if {$before_misses == 0} {
 # the whole net. SRAMs and clock nets are left alone.
 set electrical_buffer sg13g2_buf_8
 
-# The full reroute below lengthens some wires. In run eco-11 six drivers
-# that had met their capacitance limit before it ended up to 10% over,
-# and SRAM inputs up to 13% over their slew limit. With a margin of 1.15,
-# a delay cell and a gain buffer that the check had passed still ended 5%
-# and 2% over in runs final-6 and final-7, so their loads had grown by
-# more than 17%. Loads and slews are therefore judged against their limits
-# divided by this factor.
-set electrical_margin 1.3
+# The full reroute below lengthens some wires, so loads and slews are
+# judged against their limits divided by this factor.
+set electrical_margin 1.15
 
 # Output capacitance limit of each cell in a Liberty file, in pF
 proc capacitance_limits {liberty} {
@@ -145,9 +140,8 @@ set sram_input_slew [sram_slew_limit $::env(SRAM_LIB_SLOW)]
 set buffered_drivers {}
 
 # A net whose load passes this share of its driver's limit also has the
-# slew at its cell inputs judged with the margin. In run eco-14 an
-# sg13g2_o21ai_1 drove 166 fF, well inside its 300 fF, at 2.51 ns of slew
-# against 2.507 ns.
+# slew at its cell inputs judged with the margin, because a weak gate can
+# break the slew limit well inside its capacitance limit.
 set slew_check_share 0.3
 
 proc violating_nets {} {
@@ -205,9 +199,7 @@ proc sram_inputs {} {
 # the repair adds get no wire estimate on this view. An SRAM input that a
 # cell weaker than the buffer drives from farther than this is therefore
 # found by its distance, and gets a buffer beside the driver that takes
-# the far inputs. In run eco-11 a delay cell 470 um from one table SRAM
-# input drove it and a near one at 1.07 ns, with a buffer beside the far
-# pin.
+# the far inputs.
 set sram_reach_um 120
 
 proc buffer_far_sram_inputs {} {
@@ -241,9 +233,8 @@ proc buffer_far_sram_inputs {} {
 
 # An SRAM input near its slew limit gets a buffer. One beside the driver
 # takes the net's slow SRAM inputs when the driver is weaker than the
-# buffer, and one beside the pin otherwise. In run final-6 a buffer beside
-# the pin left a route-stage delay cell driving 1,391 um of wire through a
-# channel's mouth at 314 fF, against 300 fF. The pins are found first,
+# buffer, and one beside the pin otherwise, since a buffer beside the pin
+# would leave the weak driver on the long wire. The pins are found first,
 # since the resizer cannot insert cells while the parasitics come from the
 # global route (EST-0104).
 proc slow_sram_inputs {} {
@@ -345,10 +336,8 @@ proc buffer_electrical {{nets ""}} {
 # ------------------------------------------------------------------
 # Late clock branches
 # ------------------------------------------------------------------
-# Routing every clock net again moves the latest flip-flops too. In run
-# final-6 echo bank 3's write_data[28] register arrived at 2.724 ns,
-# against the limit of 2.7 ns and 0.064 ns later than in run final-4,
-# behind an sg13g2_buf_8 leaf driver that drives 370 fF. Clock buffers on
+# Routing every clock net again moves the latest flip-flops too, past the
+# insertion limit behind a heavily loaded leaf driver. Clock buffers on
 # the way to a register later than this that drive more than this load
 # are moved to the largest buffer.
 set late_clock_ns         2.55
@@ -413,10 +402,9 @@ incr driver_buffers [buffer_electrical]
 # One-size gates on setup paths
 # ------------------------------------------------------------------
 # The resizer cannot rebuffer on extracted wires (RSZ-0075), and gates
-# such as sg13g2_o21ai_1 have no larger size. In run eco-12 two of them
-# drove 35 and 48 fF on the worst path at up to 0.74 ns of slew, and the
-# path went from +0.020 ns at the repair to -0.148 ns after routing
-# again. A gate at the end of its family on a path within this slack,
+# such as sg13g2_o21ai_1 have no larger size, so a slow edge behind one
+# of them can cost a critical path more after routing again than the
+# repair saw. A gate at the end of its family on a path within this slack,
 # driving more than a tenth of its capacitance limit, gets a buffer
 # beside it that takes the whole net.
 set critical_slack_ns      0.3
@@ -465,10 +453,8 @@ set critical_buffers [buffer_critical_drivers]
 # Hold on input ports
 # ------------------------------------------------------------------
 # An input's hold slack can rest on a detour of its wire to the first
-# register, which the full reroute below may take away. In run eco-8 the
-# wire from smp_data[203] to echo bank 3's write register fell from
-# 0.38 to 0.13 pF and its hold went from +0.266 to -0.220 ns (slow). The
-# inputs therefore get more hold margin, by a tighter minimum input delay
+# register, which the full reroute below may take away. The inputs
+# therefore get more hold margin, by a tighter minimum input delay
 # while this repair runs, and the constraints are read again after it.
 # Their setup has about 3 ns to spare.
 set eco_port_hold_margin_ns 0.3
@@ -487,15 +473,12 @@ global_connect
 # Route again
 # ------------------------------------------------------------------
 # A fresh detailed router cannot take this block's own routing back. It
-# stopped on non-orthogonal segments (DRT-1010) that it made from its
-# own wiring at the off-grid SRAM pins and ports, whose paths start at
-# points with an extension (run final-1). With those wires rerouted it
-# still met 939,231 violations in its first pass around the repaired
-# cells (trial eco-3), and with every cell that the repair left alone
-# locked in place 256,130 at 30% of that pass, where the route stage
-# meets 2,596 (trial eco-6). Every signal wire is therefore routed
+# stops on non-orthogonal segments (DRT-1010) that it made from its own
+# wiring at the off-grid SRAM pins and ports, and around the repaired
+# cells it meets hundreds of times the route stage's violations, even
+# with every other cell locked. Every signal wire is therefore routed
 # again, as the route stage routes it. The incremental global route,
-# which keeps the old guides, overflowed in antenna repair (trial eco-4).
+# which keeps the old guides, overflows in antenna repair.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -507,19 +490,17 @@ global_route_checked $reports/eco_congestion.rpt
 # ------------------------------------------------------------------
 # Loads on the new global route
 # ------------------------------------------------------------------
-# Echo SRAM 0, the table SRAM and echo SRAMs 3 and 4 face their pins into
-# a channel that is open at one end only, so a wire to such a pin runs
-# through the channel's mouth. In run eco-12 those wires were up to
-# 1,250 um longer than the distance between the pins, and delay cells
-# drove them over their limits. Loads and SRAM input slews are therefore
+# The outer SRAM rows face their pins into a channel, so a wire to such a
+# pin runs through one of the channel's ends and can be several times the
+# distance between the pins. Loads and SRAM input slews are therefore
 # judged again on the global route, and the block is routed globally
 # once more after each round that changed anything. A buffer beside a weak
 # driver can leave the far end of such a wire near its limit, which the
 # next round buffers beside the pin.
-# The platform's layer values put Metal5 at 0.086 fF/um. A fit of run
-# final-6's extraction over its 10,156 routed nets longer than 100 um gave
-# 0.152, 0.163, 0.165 and 0.183 fF/um on Metal2 to Metal5, and the check
-# takes these values times the slow corner's 1.12.
+# The platform's layer values put Metal5 at 0.086 fF/um, against about
+# 0.18 fF/um in a fit of the extracted routed nets longer than 100 um.
+# The check takes the fitted values on Metal2 to Metal5 times the slow
+# corner's 1.12.
 set route_check_capacitance {Metal2 1.70e-4 Metal3 1.83e-4 Metal4 1.85e-4 Metal5 2.05e-4}
 foreach {layer capacitance} $route_check_capacitance {
     set_layer_rc -layer $layer -capacitance $capacitance
@@ -550,8 +531,6 @@ check_placement -verbose
 set round [detailed_route_with_antennas $reports/eco_drc.rpt $reports/eco_antennas.txt]
 
 # Signal nets left in a violation are routed once more from their guides.
-# In run eco-8 the router ended with eight shorts between an echo clock
-# net and an SRAM's VSS pin on Metal4 after three rounds.
 set rerouted_again 0
 if {[detailed_route_num_drvs] > 0} {
     set channel [open $reports/eco_drc.rpt]

@@ -25,11 +25,11 @@ global_placement -density $density
 # Capture registers of the outer rows
 # ------------------------------------------------------------------
 # The placer pulls the registers that outer-row SRAM outputs drive into
-# the middle band, around the inner row, and the outputs then drove up
-# to 361 fF against 64 fF (run final-2). The resizer buffers no macro
-# output, so each such register moves into the strip against its pin,
-# and the long wire starts at the register instead. Fence regions for
-# them made the placer diverge (GPL-0305).
+# the middle band, around the inner row, where the outputs would drive
+# several times their limit. The resizer buffers no macro output, so each
+# such register moves into the strip against its pin, and the long wire
+# starts at the register instead. Fence regions for them make the placer
+# diverge (GPL-0305).
 set dbu   [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0

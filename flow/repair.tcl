@@ -51,11 +51,9 @@ proc buffer_macro_pins {} {
 # ------------------------------------------------------------------
 # On extracted wires (the eco stage) repair_design is left out. It counts
 # the route stage's antenna diodes as fanout against the Liberty limit of
-# 8, and the buffers it adds get no wire estimate (EST-0027): in run eco-7
-# it placed sg13g2_buf_1 cells hundreds of um from their loads, which drove
-# up to 808 fF once routed, and setup fell from -0.031 to -7.289 ns. The
-# SRAM pins, the only electrical misses of the routed block in run final-2,
-# are buffered from the extracted figures before the timing repair.
+# 8, and the buffers it adds get no wire estimate (EST-0027), so it places
+# weak buffers hundreds of um from their loads. The SRAM pins are buffered
+# from the extracted figures before the timing repair instead.
 proc repair_block {setup_margin hold_margin {on_extracted_wires 0}} {
     if {$on_extracted_wires} {
         set count [buffer_macro_pins]

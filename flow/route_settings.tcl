@@ -33,9 +33,8 @@ set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 set route_setup_margin_ns   0.0
 set route_hold_margin_ns    0.03
 set eco_setup_margin_ns     0.0
-# Routing every clock net again moved the SRAM clock pins' hold by up to
-# 0.06 ns against the repair's view in run eco-7 (fast corner, -0.036 ns
-# after a 0.02 ns margin); the margin covers that shift.
+# Routing every clock net again moves the SRAM clock pins' hold by up to
+# about 0.06 ns against the repair's view, and the margin covers that.
 set eco_hold_margin_ns      0.08
 set macro_output_buffer     sg13g2_buf_4
 set macro_input_buffer      sg13g2_buf_4
