@@ -175,15 +175,15 @@ $(BUILD)/scan.odb $(BUILD)/scan.v &: $(SIGS)/scan.sig | $(LOGS) $(REPORTS)
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
-# Shift through every chain of the routed netlist
-scan-shift: $(BUILD)/final.v | $(LOGS)
-	$(PYTHON) tests/scan_shift.py $(BUILD)/final.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift 2>&1 \
+# Shift through every chain of the hand-off netlist
+scan-shift: $(BUILD)/views/$(DESIGN).v | $(LOGS)
+	$(PYTHON) tests/scan_shift.py $< $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift 2>&1 \
 	    | tee $(LOGS)/scan_shift.log
 
 # The shift must fail on a netlist with one chain cut
-scan-shift-bad: $(BUILD)/final.v | $(LOGS)
-	sed -f tests/cases/scan/cut_chain.sed $(BUILD)/final.v > $(BUILD)/scan_cut.v
-	if cmp -s $(BUILD)/final.v $(BUILD)/scan_cut.v; then echo "cut_chain.sed changed nothing"; exit 1; fi
+scan-shift-bad: $(BUILD)/views/$(DESIGN).v | $(LOGS)
+	sed -f tests/cases/scan/cut_chain.sed $< > $(BUILD)/scan_cut.v
+	if cmp -s $< $(BUILD)/scan_cut.v; then echo "cut_chain.sed changed nothing"; exit 1; fi
 	if $(PYTHON) tests/scan_shift.py $(BUILD)/scan_cut.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift_bad \
 	    > $(LOGS)/scan_shift_bad.log 2>&1; then echo "scan_shift.py passed a cut chain"; exit 1; fi
 	grep "^FAIL scan_shift: chain" $(LOGS)/scan_shift_bad.log

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# sdc_view.tcl    functional constraints as the routed block is timed
+# sdc_view.tcl    one mode's constraints as the routed block is timed
 # ------------------------------------------------------------------
 source [file dirname [info script]]/checked_read.tcl
 foreach name {INPUT SDC LIB_FILES OUTPUT} {

@@ -79,6 +79,57 @@ foreach mterm [$master getMTerms] {
 report ports [expr {![llength $missing] && ![llength $extra] && ![llength $wrong]}] \
     "[llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports, missing {$missing}, extra {$extra}, wrong {[lrange $wrong 0 4]}"
 
+# Edge and layer of every signal pin, and its shape against the
+# database's pin
+set edge_of {}
+foreach edge {west east north south} {
+    foreach group [set pins_$edge] { dict set edge_of $group $edge }
+}
+set edge_layer  [list west $pin_layer_vertical east $pin_layer_vertical north $pin_layer_horizontal south $pin_layer_horizontal]
+set edge_line   [list west [$die xMin] east [$die xMax] south [$die yMin] north [$die yMax]]
+set edge_counts {west 0 east 0 north 0 south 0}
+set astray {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    regsub {\[\d+\]$} $name {} group
+    if {![dict exists $edge_of $group]} {
+        lappend astray "$name in no edge group"
+        continue
+    }
+    set edge [dict get $edge_of $group]
+    dict incr edge_counts $edge
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} continue
+
+    set expected {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend expected [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[lsort $shapes] ne [lsort $expected]} {
+        lappend astray "$name at {$shapes}, database {$expected}"
+        continue
+    }
+
+    set line [dict get $edge_line $edge]
+    foreach shape $shapes {
+        lassign $shape layer x_min y_min x_max y_max
+        set touches [expr {$edge in {west east} ? $x_min == $line || $x_max == $line : $y_min == $line || $y_max == $line}]
+        if {$layer ne [dict get $edge_layer $edge] || !$touches} {
+            lappend astray "$name on $layer off the $edge edge"
+        }
+    }
+}
+report edges [expr {![llength $astray]}] "pins by edge {$edge_counts}, astray {[lrange $astray 0 4]}"
+
 # Supply pins
 foreach type {POWER GROUND} {
     set names {}
