@@ -38,7 +38,7 @@ SDC_CHECKS  := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_CHECKS)/sdc_
 view_mode   = $(firstword $(subst _, ,$1))
 view_corner = $(patsubst $(call view_mode,$1)_%,%,$1)
 
-.PHONY: views views-bad
+.PHONY: views views-bad vectors vectors-bad
 views: $(VIEW_FILES) $(SDC_CHECKS)
 
 $(VIEWS) $(VIEW_CHECKS):
@@ -191,3 +191,31 @@ views-bad: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pg.v $(VIEW_LIBS) $(VIEW_SD
 	    echo "gds_view.py passed a layout larger than its abstract"; exit 1; fi
 	grep "^gds_view: $(DESIGN) spans .*, the abstract" $(LOGS)/gds_view_bad.log
 
+# ------------------------------------------------------------------
+# Model and vectors
+# ------------------------------------------------------------------
+# The model must write every committed vector file again, byte for
+# byte, and no other run.
+VECTORS     := $(BUILD)/vectors
+VECTORS_BAD := $(BUILD)/vectors_bad
+
+compare_vectors = for header in $1/*/header.hex; do run=$$(dirname $$header); \
+                      diff -r $$run $2/$$(basename $$run) || exit 1; done; \
+                  for run in $2/*; do diff -r $$run $1/$$(basename $$run) || exit 1; done
+
+vectors:
+	rm -rf $(VECTORS)
+	$(PYTHON) model/generate_vectors.py --out $(VECTORS)
+	$(call compare_vectors,tests/cases,$(VECTORS))
+
+# The comparison must fail on a copy with one beam sample changed
+vectors-bad: | $(LOGS)
+	rm -rf $(VECTORS_BAD)
+	mkdir -p $(VECTORS_BAD)
+	cp -r tests/cases $(VECTORS_BAD)/cases
+	sed -i -f tests/cases/views/changed_sample.sed $(VECTORS_BAD)/cases/ramp/beam0.hex
+	if cmp -s tests/cases/ramp/beam0.hex $(VECTORS_BAD)/cases/ramp/beam0.hex; then echo "changed_sample.sed changed nothing"; exit 1; fi
+	$(PYTHON) model/generate_vectors.py --out $(VECTORS_BAD)/generated > /dev/null
+	if ($(call compare_vectors,$(VECTORS_BAD)/cases,$(VECTORS_BAD)/generated)) > $(LOGS)/vectors_bad.log 2>&1; then \
+	    echo "the comparison passed a changed beam sample"; exit 1; fi
+	grep "^< 0000016c000005fed" $(LOGS)/vectors_bad.log

@@ -144,6 +144,40 @@ Required tools:
 - the IHP SG13G2 kit in `$PDK_ROOT`
 - Python 3.11 (standard library only)
 
+## Model and vectors
+
+`model/beamformer_model.py` is the bit-exact model of the block at its
+ports. The core side is modelled cycle by cycle, one call a `clk` cycle, and
+the AHB side by transaction, because the wait states of a request are not
+fixed. `tests/test_model.py` holds the model to hand-worked cases, and is the
+first step of `make ci`. The model also evaluates a single firing from a JSON
+description (`python3 model/beamformer_model.py FIRING.json`), which prints
+the beam stream and the final STATUS.
+
+`model/generate_vectors.py` builds each testbench run from fixed seeds, runs
+it through the model and writes the stimulus and the expected outputs to
+`tests/cases/RUN/`. The file formats are given in `tests/cases/README.rst`.
+Vectors are built for the design's window depth of 6 (`--depth` sets another)
+and are committed, so a change to the model shows as a change to the vectors.
+The commands are listed below.
+
+| Command | Action |
+|---|---|
+| `python3 model/generate_vectors.py [RUN ...]` | regenerates every run, or the runs named, in `tests/cases/` |
+| `make vectors` | regenerates every run in `build/beamformer/vectors/` and compares each file byte for byte with `tests/cases/`, failing on any difference and on a run found on one side only |
+| `make vectors-bad` | the same comparison against a copy with one beam sample changed, which must fail |
+| `tb/run_bench.sh [RUN ...]` | builds `tb/beamformer_tb.sv` on the RTL with Verilator and runs the vectors |
+
+The testbench reads one run's files with `$readmemh` (`+test=RUN`) and checks
+every beam sample, bus response and `irq` window against them. The twelve
+runs are `workload`, `steering`, `ramp`, `start`, `drain`, `core_reset`,
+`bus_reset`, `table_race`, `strobe`, `registers`, `segments` and `gates`, as
+`design.json` lists them. The sign-off checks `bench`, `coverage` and
+`mutants` run all twelve on the RTL, and `gatesim` runs them on the
+synthesized and the final netlist from three random starts and from all
+ones (run final-9). `make vectors` is not one of the own checks of `make
+signoff`.
+
 ## Contents
 
 | Folder | Contents |
