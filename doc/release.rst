@@ -1,0 +1,53 @@
+.. ------------------------------------------------------------------
+.. release.rst    release note of the beamformer block
+.. ------------------------------------------------------------------
+
+==================================
+Receive Beamformer Release 1.0
+==================================
+
+1 Design
+========
+
+The beamformer is the receive beamformer of the weld-scanner acquisition
+chip, hardened flat on IHP SG13G2 for 133 MHz (7.52 ns at the slow corner).
+It takes a 384-bit word of 32 samples every six core cycles from a 4-by-8
+receive matrix, keeps 256 samples of every element in seven SRAMs, and forms
+six beams per firing by windowed delays, linear interpolation and exact
+weighted sums. One beam sample leaves on a 32-bit stream in every cycle while
+the gates are open, and an AHB-Lite slave on a 50 MHz clock loads the delay
+tables, gates and weights. The block holds eight
+RM_IHPSG13_1P_256x64_c2_bm_bist macros. It is specified in the
+specification and the interface description, and its integration is
+described in the integration notes.
+
+2 Hand-off files
+================
+
+The files of the release and the make target that builds each are listed
+below. Every target runs from a clean checkout with the installed tools.
+
+=====================================  ==================  ===============================
+File                                   Make target         Contents
+=====================================  ==================  ===============================
+``views/beamformer.gds``               ``views``           layout
+``views/beamformer.lef``               ``views``           abstract
+``views/beamformer.v``                 ``views``           scan netlist
+``views/beamformer_pg.v``              ``views``           netlist with supplies
+``views/beamformer_scan.txt``          ``views``           scan chains and shift settings
+``views/beamformer_slow_1p08V_125C``   ``views``           timing model and parasitics at
+``.lib`` and ``.spef``                                     the slow corner
+``views/beamformer_typ_1p20V_25C``     ``views``           timing model and parasitics at
+``.lib`` and ``.spef``                                     the typical corner
+``views/beamformer_fast_1p32V_m40C``   ``views``           timing model and parasitics at
+``.lib`` and ``.spef``                                     the fast corner
+``views/beamformer_func.sdc``          ``views``           functional-mode constraints
+``views/beamformer_shift.sdc``         ``views``           shift-mode constraints
+``model/beamformer_model.py``          (committed)         bit-exact model
+``tests/cases/``                       ``vectors``         testbench vectors, regenerated
+                                                           from the model and compared
+=====================================  ==================  ===============================
+
+The views are written to ``build/beamformer/views/`` from the final
+database. ``make signoff`` builds every stage, the views and the own checks
+and then runs the sign-off command.
