@@ -12,7 +12,18 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------
 # Metal fill
 # ------------------------------------------------------------------
-density_fill -rules $::env(FILL_RULES)
+# The platform's rules fill TopMetal2 too, which is the chip's, so the
+# stage fills from a copy without that layer
+set fill_rules $::env(BUILD_DIR)/fill_rules.json
+exec python3 -c {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+if sys.argv[3] not in rules["layers"]:
+    sys.exit(f"no {sys.argv[3]} in the fill rules")
+del rules["layers"][sys.argv[3]]
+json.dump(rules, open(sys.argv[2], "w"), indent=1)
+} $::env(FILL_RULES) $fill_rules $forbidden_layer
+density_fill -rules $fill_rules
 global_connect
 
 # ------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# gds_view.py    hand-off layout without fill on the chip's layer
+# gds_view.py    hand-off layout checked against its abstract
 # ------------------------------------------------------------------
 import os
 import re
@@ -23,16 +23,13 @@ chip_layer = settings.word("forbidden_layer")
 # Layer numbers and outline
 # ------------------------------------------------------------------
 numbers = set()
-fill_datatypes = set()
 with open(layer_map) as handle:
     for line in handle:
         fields = line.split()
         if len(fields) >= 4 and fields[0] == chip_layer:
             numbers.add(int(fields[2]))
-            if fields[1] == "FILL":
-                fill_datatypes.add(int(fields[3]))
-if not numbers or not fill_datatypes:
-    raise SystemExit(f"gds_view: {layer_map} maps no {chip_layer} or no fill on it")
+if not numbers:
+    raise SystemExit(f"gds_view: {layer_map} maps no {chip_layer}")
 
 with open(abstract) as handle:
     size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", handle.read(), re.MULTILINE)
@@ -50,34 +47,19 @@ if top.bbox() != expected:
     raise SystemExit(f"gds_view: {design} spans {top.bbox()}, the abstract {expected}")
 
 # ------------------------------------------------------------------
-# Fill on the chip's layer
+# Chip's layer
 # ------------------------------------------------------------------
-# The finish stage fills every layer up to TopMetal2, where the chip
-# runs its supply straps across the block. That fill is taken out
-# here, and the chip fills the layer around its own straps.
-removed = 0
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.layer not in numbers:
-        continue
-    for cell in layout.each_cell():
-        shapes = cell.shapes(index)
-        if shapes.is_empty():
-            continue
-        if info.datatype not in fill_datatypes:
-            raise SystemExit(f"gds_view: {cell.name} draws {chip_layer} ({info.layer}/{info.datatype})")
-        removed += shapes.size()
-        shapes.clear()
-
-left = 0
+# TopMetal2 carries the chip's supply straps across the block, so the
+# block draws nothing on it, fill included.
+drawn = 0
 for index in layout.layer_indexes():
     if layout.get_info(index).layer in numbers:
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
-            left += 1
+            drawn += 1
             shapes.next()
-if left:
-    raise SystemExit(f"gds_view: {left} {chip_layer} shapes left")
+if drawn:
+    raise SystemExit(f"gds_view: {drawn} {chip_layer} shapes in {source}")
 
 layout.write(output)
-print(f"gds_view: {design} {top.bbox()}, {removed} {chip_layer} fill shapes removed, written to {output}")
+print(f"gds_view: {design} {top.bbox()}, no {chip_layer} shapes, written to {output}")
