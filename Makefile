@@ -277,7 +277,7 @@ ci:
 # twin, then the sign-off command. A failing check does not stop the
 # others, and the target fails at the end if any did.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-shift scan-shift scan-shift-bad reset-check reset-check-bad \
-              clock-report clock-report-bad power-idle power-idle-bad power-sources-bad views-bad
+              clock-report clock-report-bad power-idle power-idle-bad power-sources-bad views-bad vectors vectors-bad
 
 signoff: gds views | $(LOGS)
 	failed=""; \
