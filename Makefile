@@ -51,6 +51,7 @@ GROUTE_INPUTS       = $(BUILD)/place.odb flow/groute.tcl flow/layout_picture.py 
 CTS_INPUTS          = $(BUILD)/scan.odb flow/cts.tcl flow/checked_read.tcl flow/cts_settings.tcl flow/open.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE)
 ROUTE_INPUTS        = $(BUILD)/cts.odb flow/route.tcl flow/checked_read.tcl flow/route_settings.tcl flow/repair.tcl flow/settings.tcl \
+                      flow/wire_report.tcl \
                       $(SDC_FUNC) $(RC_FILE) $(FAST_LIB_FILES)
 ECO_INPUTS          = $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/checked_read.tcl flow/route_settings.tcl flow/repair.tcl flow/settings.tcl \
                       $(SDC_FUNC) $(RC_FILE) \

@@ -82,10 +82,10 @@ def find_macro(fragment):
     return found[0]
 
 
-def place_row(fragments, orientation, bottom):
+def place_row(fragments, orientation, bottom, inset=0):
     west, east = (find_macro(fragment) for fragment in fragments)
     width = west.getMaster().getWidth()
-    for inst, x in ((west, core_x0), (east, snap_down(core_x1 - width, pitch_x))):
+    for inst, x in ((west, core_x0 + inset), (east, snap_down(core_x1 - width - inset, pitch_x))):
         inst.setOrient(orientation)
         inst.setLocation(x, bottom)
         inst.setPlacementStatus("FIRM")
@@ -107,11 +107,16 @@ north_inner_y = on_row(north_outer_y - channel - height, snap_down)
 south_outer_y = core_y0
 south_inner_y = on_row(south_outer_y + height + channel, snap_up)
 
+# The inner rows stand back from the west and east core edges, so that
+# each channel opens at its outer end as well as into the central gap.
+# Wires to the far half of an outer macro's pins then take the side
+# passage instead of running the channel's whole length.
+inset = snap_up(to_dbu(settings.number("side_passage_um")), pitch_x)
 rows = {
     "north_outer": place_row(settings.words("north_outer"), settings.word("north_orientation"), north_outer_y),
-    "north_inner": place_row(settings.words("north_inner"), settings.word("north_orientation"), north_inner_y),
+    "north_inner": place_row(settings.words("north_inner"), settings.word("north_orientation"), north_inner_y, inset),
     "south_outer": place_row(settings.words("south_outer"), settings.word("south_orientation"), south_outer_y),
-    "south_inner": place_row(settings.words("south_inner"), settings.word("south_orientation"), south_inner_y),
+    "south_inner": place_row(settings.words("south_inner"), settings.word("south_orientation"), south_inner_y, inset),
 }
 if sum(len(row) for row in rows.values()) != len(macros):
     raise SystemExit(f"{len(macros)} macros of {sram_master}, but the rows hold 8")
@@ -136,8 +141,9 @@ design.evalTclString("cut_rows -halo_width_x {} -halo_width_y {}".format(
 # ------------------------------------------------------------------
 # Channel blockages
 # ------------------------------------------------------------------
-# Wrapper logic stays in a strip against the outer row's pins, and a
-# soft blockage keeps the placer out of the rest of each channel.
+# Wrapper logic stays in a strip against the outer row's pins, and soft
+# blockages keep the placer out of the rest of each channel and out of
+# the side passages.
 strip = to_dbu(settings.number("channel_logic_um"))
 for outer, inner, pins_up in (("north_outer", "north_inner", False), ("south_outer", "south_inner", True)):
     for outer_inst, inner_inst in zip(rows[outer], rows[inner]):
@@ -148,6 +154,12 @@ for outer, inner, pins_up in (("north_outer", "north_inner", False), ("south_out
         else:
             y0, y1 = inner_box.yMax(), outer_box.yMin() - strip
         blockage = odb.dbBlockage_create(block, x0, y0, x1, y1)
+        blockage.setSoft()
+
+for inner in ("north_inner", "south_inner"):
+    west, east = rows[inner]
+    for x0, x1, box in ((core_x0, west.getBBox().xMin(), west.getBBox()), (east.getBBox().xMax(), core_x1, east.getBBox())):
+        blockage = odb.dbBlockage_create(block, x0, box.yMin(), x1, box.yMax())
         blockage.setSoft()
 
 # ------------------------------------------------------------------

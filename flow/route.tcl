@@ -6,6 +6,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/checked_read.tcl
 source [file dirname [info script]]/route_settings.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/wire_report.tcl
 set reports $::env(REPORT_DIR)
 
 # Hold is repaired at the fast corner too, before detailed routing
@@ -118,6 +119,8 @@ set channel [open $reports/route_global.txt w]
 puts $channel $before
 puts $channel $after
 close $channel
+report_sram_wires $reports/route_lengths.txt $reports/route_sram_wires.txt
+write_db $::env(BUILD_DIR)/route_global.odb
 
 # ------------------------------------------------------------------
 # Antennas on the global route

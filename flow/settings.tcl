@@ -26,6 +26,7 @@ set track_layers           {Metal1 Metal2 Metal3 Metal4 Metal5}
 set sram_master            RM_IHPSG13_1P_256x64_c2_bm_bist
 set channel_um             70.0
 set channel_logic_um       20.0
+set side_passage_um        60.0
 set row_halo_x_um          2.0
 
 # Macros of each row from west to east, by a fragment of their path

@@ -125,8 +125,9 @@ problems = []
 for row, insts in rows.items():
     orientation = settings.word("north_orientation" if row.startswith("north") else "south_orientation")
     west, east = insts
-    if west.getBBox().xMin() != core.xMin() or not 0 <= core.xMax() - east.getBBox().xMax() < pitch_x:
-        problems.append(f"{row} is not at the west and east core edges")
+    inset = -(-round(settings.number("side_passage_um") * dbu) // pitch_x) * pitch_x if row.endswith("inner") else 0
+    if west.getBBox().xMin() != core.xMin() + inset or not 0 <= core.xMax() - inset - east.getBBox().xMax() < pitch_x:
+        problems.append(f"{row} does not stand {um(inset):.2f} um from the west and east core edges")
     for inst in insts:
         box = inst.getBBox()
         if inst.getOrient() != orientation:
@@ -181,9 +182,17 @@ for outer, inner in (("north_outer", "north_inner"), ("south_outer", "south_inne
                    and box.yMax() - box.yMin() >= (high - low) - strip - pitch_y]
         if not covered:
             missing.append(f"channel of {plain_name(outer_inst)}")
+for inner in ("north_inner", "south_inner"):
+    west, east = (inst.getBBox() for inst in rows[inner])
+    for name, x0, x1, box in (("west", core.xMin(), west.xMin(), west), ("east", east.xMax(), core.xMax(), east)):
+        if x1 - x0 < pitch_x:
+            missing.append(f"{inner} {name} side passage, which is closed")
+        elif not any(blockage.xMin() <= x0 and blockage.xMax() >= x1 and blockage.yMin() <= box.yMin()
+                     and blockage.yMax() >= box.yMax() for blockage in soft):
+            missing.append(f"{inner} {name} side passage")
 report("keep-outs", not missing,
        "; ".join(f"no soft blockage over the {name}" for name in missing) if missing else
-       f"{len(soft)} soft blockages cover the four channel halves")
+       f"{len(soft)} soft blockages cover the four channel halves and the four side passages")
 
 # ------------------------------------------------------------------
 # Pins
