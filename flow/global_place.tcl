@@ -33,7 +33,7 @@ global_placement -density $density
 set dbu   [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
-set address_moved 0
+set input_moved 0
 foreach name [concat $north_outer $south_outer] {
     set macro [$block findInst [string map {\[ \\[ \] \\]} $name].u_macro]
     if {$macro eq "NULL"} { error "no SRAM instance $name.u_macro" }
@@ -57,12 +57,12 @@ foreach name [concat $north_outer $south_outer] {
         incr moved
     }
 
-    # Address and enable registers join them, with the gate that forms
-    # an enable from two of them, so that the hold delay that the tree's
-    # repair puts behind each one drives a short wire
+    # Write data, address and enable registers join them, with the gate
+    # that forms an enable from two of them, so that the hold delay that
+    # the tree's repair puts behind each one drives a short wire
     foreach term [$macro getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-        if {![regexp {^A_(ADDR|MEN|WEN|REN)} [[$term getMTerm] getName]]} continue
+        if {![regexp {^A_(DIN|BM|ADDR|MEN|WEN|REN)} [[$term getMTerm] getName] -> group]} continue
         set driver ""
         set others {}
         foreach sink [[$term getNet] getITerms] {
@@ -87,17 +87,18 @@ foreach name [concat $north_outer $south_outer] {
         if {!$local} continue
         set pin [$term getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$driver getMaster] getWidth] / 2}]
+        set rows [expr {$group in {DIN BM} ? 6 : 9}]
         if {[lsearch -exact $north_outer $name] >= 0} {
-            set y [expr {[$box yMin] - 6 * $row_height}]
+            set y [expr {[$box yMin] - $rows * $row_height}]
         } else {
-            set y [expr {[$box yMax] + 5 * $row_height}]
+            set y [expr {[$box yMax] + ($rows - 1) * $row_height}]
         }
         $driver setLocation $x $y
-        incr address_moved
+        incr input_moved
     }
 }
 puts "capture registers moved beside the outer SRAMs: $moved"
-puts "address and enable registers moved beside the outer SRAMs: $address_moved"
+puts "input registers moved beside the outer SRAMs: $input_moved"
 
 # Each tie output gets its own cell beside its load
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
