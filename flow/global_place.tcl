@@ -57,9 +57,12 @@ foreach name [concat $north_outer $south_outer] {
         incr moved
     }
 
-    # Write data, address and enable registers join them, with the gate
-    # that forms an enable from two of them, so that the hold delay that
-    # the tree's repair puts behind each one drives a short wire
+    # Write data, address and enable registers of the echo SRAMs join
+    # them, with the gate that forms an enable from two of them, so that
+    # the hold delay that the tree's repair puts behind each one drives a
+    # short wire. The table SRAM's address and enables come from the
+    # sequencer's state within one cycle, so its registers stay put.
+    if {![string match u_echo.* $name]} continue
     foreach term [$macro getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
         if {![regexp {^A_(DIN|BM|ADDR|MEN|WEN|REN)} [[$term getMTerm] getName] -> group]} continue
