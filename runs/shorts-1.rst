@@ -84,9 +84,9 @@ to 711.90.
 ------------
 
 Neither eco-17's database nor the final one has a Metal4, Via3 or Via4
-shape of another net in the marker boxes. The clock net's wiring near the macro is
-listed below. It passes under the macro on Metal3 and turns north on
-Metal4 east of it.
+shape of another net in the marker boxes. The clock net's wiring near the
+macro is listed below. It passes under the macro on Metal3 and turns north
+on Metal4 east of it.
 
 =========  ========================================  ====================================
 Layer      Shape (µm)                                Nearest approach
@@ -122,22 +122,34 @@ boxes. The only top-cell wire near them is the Metal3 wire of
 ``u_echo.g_bank[3].g_field[1].capture_enable`` at y 199.82 to 200.02,
 0.32 µm south of the macro.
 
-3 Fresh Route of the Net
-========================
+3 Fresh Routes of the Net
+=========================
 
 Eco-17's database was read in a new session, the clock net's wire was
-removed, and ``detailed_route`` was run with two passes and the stage's
-routing layers. The router took Metal3 at y 194.88 east to x 751.20,
-Metal4 north to a ``Via4_YX`` at (751.20, 201.18), and Metal5 at y 201.18
-east to the Metal4 riser at x 806.88. This is the same kind of leg as in
-the eco-17 report, here through SRAM 5's VDDARRAY! strap (x 749.25 to
-752.06, net VDD). It left two shorts at (751.100, 200.340) to (751.300,
-201.325) and (751.095, 201.035) to (751.305, 201.325). The checker, run in
-a new session on the database that the route wrote, found both again. The
-router can therefore make this short where a Metal5 guide covers the gcell
-row of a macro's edge. The short is then in the database, where sign-off's
-routing check, which runs the router's checker afresh, and LVS on the GDS
-will find it.
+removed, and ``detailed_route`` was run with the stage's routing layers,
+once with two passes and once with the default 64. The short passes of
+both routes are listed below.
+
+=========  ============================================  ==================
+Passes     Clock route at SRAM 5                         Shorts at the end
+=========  ============================================  ==================
+2          Metal4 leg on x 751.20 to a Via4 at y 201.18  2, VDDARRAY! strap
+64         Metal4 leg on x 666.72 to a Via4 at y 201.18  2, VSS! strap
+=========  ============================================  ==================
+
+In the full route the net leaves ``clkbuf_leaf_7_echo_clk`` on Metal2,
+runs west on Metal3 at y 199.50 to x 666.72, climbs on Metal4 through the
+VSS! strap to a ``Via4_YX`` at (666.72, 201.18), and runs east on Metal5
+at y 201.18, over the macro, to the Metal4 riser at x 806.88. Its reports
+after every ten passes show the leg moved from strap to strap (VDD net at
+x 706.08, 727.68 and 706.56 after passes 10, 20 and 40), never off them,
+and its final report holds exactly markers 1 and 2 of eco-17.
+Metal5 at y 199.0 to 200.3 between x 660 and 810 is empty in that
+database, so the track over the macro was not forced by other wiring. The
+checker, run in a new session on the database that each route wrote,
+found the shorts again, so the router does write this short. It is then in
+the database, where sign-off's routing check, which runs the router's
+checker afresh, and LVS on the GDS will find it.
 
 4 Other Macros
 ==============
@@ -173,30 +185,33 @@ The six markers of run eco-17 are false for the database that the stage
 wrote. No wire of ``clknet_1_0_0_echo_clk`` or of any other signal net
 lies in the marker boxes in eco-17's database, the final database or the
 GDS, and the router's checker finds nothing there on the written
-database. The report describes two Metal4 legs with their Via4 pads that
-were not written. They are most likely left over from earlier routes in
-the same session, since the later routes reuse the router's design from
-the first one (the log reads the design only once), the count grew by two
-with the first two antenna rounds, and it did not change when the named
-net was routed again.
+database. The later routes of the eco session reuse the design that the
+router read for its first one (the log reads the design only once), so
+the report still counted legs that earlier routes had made and the last
+route had replaced.
 
-The kind of short itself is real. A fresh route of the same net made one
-at SRAM 5's VDDARRAY! strap, on a Metal5 track 0.84 µm inside the macro's
-south edge. Sign-off does not miss it when it reaches the database, so no
-pending row is needed. The eco stage's own count
-(``drc_violations=6`` in ``reports/eco_summary.txt``) still includes the
-stale markers and can't be read as the number of shorts in its result.
+The short itself is real router behaviour and not a misreading of the
+SRAM abstract. A fresh route of the same net on the same database wrote
+the leg of markers 1 and 2 into its result. Run final-9 passed because
+eco-17's last route took the clock under the macro on Metal3. Sign-off
+does not miss the short when it is written, so no pending row is needed.
+The eco stage's own count (``drc_violations=6`` in
+``reports/eco_summary.txt``) can't be read as the number of shorts in its
+result.
 
-No flow change is proposed from this record. A Metal4 routing blockage
-over each SRAM's outline is the obvious guard, and no signal Metal4 lies
-inside an outline in run final-9. The router already crosses the strap,
-which it holds as fixed as a blockage, so the guard's effect is not
-known, and it would also cover the macro grid's Via4 pads. It was not
-tried.
+The cause is the net's Metal5 guide in the gcell row y 194.4 to 201.6,
+which contains SRAM 5's south edge at 200.34, and the router's use of a
+Metal5 track north of the edge, which it reaches by a Metal4 leg across
+the SRAM's Metal4 supply straps. No fix was tried, since each trial is a
+full detailed route. A Metal4 routing blockage over each SRAM's outline
+is the obvious guard, and no signal Metal4 lies inside an outline in run
+final-9. The router already crosses the strap, which it holds as fixed as
+a blockage, however, so the guard's effect is not known, and it would
+also cover the macro grid's Via4 pads.
 
 6 Not Checked
 =============
 
 The intermediate routes of eco-17 were not saved, so the place of the two
-shorts after the first route is not known. The fresh route was run with
-two passes only, and the router's internal state was not dumped.
+shorts after its first route is not known. The router's internal state
+was not dumped, and the fresh routes were not finished or signed off.
