@@ -64,6 +64,11 @@ eco-16      e2d0693   eco, routed  +0.018    .          +0.025    0         0   
 final-8     eco-16    routed       +0.090    .          +0.051    0         0    1 pin over, insertion 2.554
 eco-17      6920fa5   eco, routed  +0.137    .          +0.030    0         6    margin 1.3, no pin over
 final-9     eco-17    routed       +0.204    .          +0.065    0         0    SIGNOFF PASS, insertion 2.604
+groute-1    bc0c1ca   groute       −0.408    −0.826     −0.143    0         .    route-6's tree, 394 SRAM delay cells
+groute-2    bc0c1ca   groute       −0.604    −1.074     −0.318    0         .    side passages beside inner rows
+groute-3    3656061   groute       −0.282    −0.642     −0.250    0         .    SRAM address registers at pins
+groute-4    a0bcd49   groute       −0.546    −1.202     −0.251    0         .    SRAM write registers at pins
+groute-5    662aabc   groute       −0.267    −0.427     −0.243    0         .    adopted, 182 SRAM delay cells
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -144,3 +149,10 @@ Run touch-1 tried to mend eco-14's last four pins on the routed database
 with an incremental route, and was stopped (``runs/final-8.rst``).
 Run eco-17 raises the margin to 1.3 (commit ``6920fa5``), and run final-9
 signs it off with verdict SIGNOFF PASS (``runs/final-9.rst``).
+
+Runs groute-1 to groute-5 are the route stage's global route after its
+repair, at the slow and fast corners, for the floorplan trial of
+``runs/groute-5.rst``: the route-6 floorplan, side passages beside the
+inner SRAM rows, and the outer SRAMs' input registers moved to their pins.
+Runs groute-1 and groute-3 ran on 6 threads and the others on 8. Run
+groute-5 was adopted.
