@@ -133,6 +133,7 @@ proc sram_slew_limit {liberty} {
 set cell_limits [capacitance_limits $::env(CELL_LIB_SLOW)]
 set cell_input_slew [sram_slew_limit $::env(CELL_LIB_SLOW)]
 set sram_input_slew [sram_slew_limit $::env(SRAM_LIB_SLOW)]
+set macro_output_limit [dict get [capacitance_limits $::env(SRAM_LIB_SLOW)] $sram_master]
 
 # Drivers that got a buffer keep the routed wire's parasitics on the
 # short net to it until the block is routed again, so they are not
@@ -492,8 +493,8 @@ global_route_checked $reports/eco_congestion.rpt
 # ------------------------------------------------------------------
 # The outer SRAM rows face their pins into a channel, so a wire to such a
 # pin runs through one of the channel's ends and can be several times the
-# distance between the pins. Loads and SRAM input slews are therefore
-# judged again on the global route, and the block is routed globally
+# distance between the pins. Loads, SRAM input slews and SRAM output
+# loads are therefore judged again on the global route, and the block is routed globally
 # once more after each round that changed anything. A buffer beside a weak
 # driver can leave the far end of such a wire near its limit, which the
 # next round buffers beside the pin.
@@ -513,8 +514,10 @@ for {set route_round 0} {$route_round < 3} {incr route_round} {
     set upsized_now [upsize_electrical]
     set slow_nets [violating_nets]
     set slow_inputs [slow_sram_inputs]
+    set loaded_outputs [macro_outputs_over $electrical_margin]
     estimate_parasitics -placement
     set buffers_now [buffer_slow_sram_inputs $slow_inputs]
+    incr buffers_now [buffer_macro_outputs $loaded_outputs]
     if {[llength $slow_nets] > 0} { incr buffers_now [buffer_electrical $slow_nets] }
     incr route_upsized $upsized_now
     incr route_buffers $buffers_now

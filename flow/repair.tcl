@@ -19,11 +19,27 @@ proc macro_violations {check} {
     return [dict keys $pins]
 }
 
-proc buffer_macro_pins {} {
-    global macro_output_buffer macro_input_buffer
+# SRAM outputs whose load, times the margin, passes the Liberty limit
+proc macro_outputs_over {margin} {
+    global macro_output_limit
+    set scene [sta::find_scene slow]
+    set terms {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isOutputSignal] || $net eq "NULL"} continue
+            set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+            if {$load * $margin > $macro_output_limit} { lappend terms $term }
+        }
+    }
+    return $terms
+}
+
+proc buffer_macro_outputs {terms} {
+    global macro_output_buffer
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set count 0
-    foreach term [macro_violations max_capacitance] {
+    foreach term $terms {
         set box [$term getBBox]
         set macro_box [[$term getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -31,7 +47,19 @@ proc buffer_macro_pins {} {
                      [$macro_box yMin] / double($dbu) - 6 : [$macro_box yMax] / double($dbu) + 2}]
         insert_buffer -net [[$term getNet] getName] -buffer_cell $macro_output_buffer -location [list $x $y] \
             -buffer_name macro_out -net_name macro_out_net
-        incr count
+    }
+    return [llength $terms]
+}
+
+# Outputs are judged against their limit, or against it divided by
+# MARGIN where one is given
+proc buffer_macro_pins {{margin ""}} {
+    global macro_input_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$margin eq ""} {
+        set count [buffer_macro_outputs [macro_violations max_capacitance]]
+    } else {
+        set count [buffer_macro_outputs [macro_outputs_over $margin]]
     }
     foreach term [macro_violations max_slew] {
         if {![$term isInputSignal]} continue
@@ -56,7 +84,7 @@ proc buffer_macro_pins {} {
 # from the extracted figures before the timing repair instead.
 proc repair_block {setup_margin hold_margin {on_extracted_wires 0}} {
     if {$on_extracted_wires} {
-        set count [buffer_macro_pins]
+        set count [buffer_macro_pins $::electrical_margin]
     } else {
         repair_design
         set count 0
