@@ -317,7 +317,30 @@ puts "clock nets split for fanout: $split new buffers"
 # and one buffer then drives them over a millimetre of wire, on leaf nets
 # and on the upper nets of the tree alike. The flip-flops of any clock
 # net that lie beyond reach of its driver get a buffer of their own at
-# their centre.
+# their centre. A flip-flop behind an SRAM, such as one in a channel, is
+# beyond reach too, because its wire has to go round the macro.
+proc segment_crosses {box x0 y0 x1 y1} {
+    return [expr {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]
+                  && max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]}]
+}
+
+proc behind_macro {x0 y0 x1 y1} {
+    global macros
+    foreach route [list [list $x1 $y0] [list $x0 $y1]] {
+        lassign $route corner_x corner_y
+        set blocked 0
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {[segment_crosses $box $x0 $y0 $corner_x $corner_y] || [segment_crosses $box $corner_x $corner_y $x1 $y1]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} { return 0 }
+    }
+    return 1
+}
+
 set reach_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -335,17 +358,20 @@ foreach net [$block getNets] {
     set far {}
     foreach term $sinks {
         lassign [[$term getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach_um * $dbu} {
-            lappend far [list $x $y [$term getName]]
+        set behind [behind_macro $driver_x $driver_y $x $y]
+        if {$behind || abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach_um * $dbu} {
+            lappend far [list $x $y [$term getName] $behind]
         }
     }
     if {[llength $far] == 0} continue
-    # Far sinks in runs along x, each run within reach of its first sink
-    set far [lsort -integer -index 0 $far]
+    # Far sinks in runs along x, each run within reach of its first sink,
+    # with the sinks behind a macro kept apart
+    set far [lsort -integer -index 3 [lsort -integer -index 0 $far]]
     set groups {}
     set group {}
     foreach entry $far {
-        if {[llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $clock_reach_um * $dbu} {
+        if {[llength $group] > 0 && ([lindex $entry 0] - [lindex $group 0 0] > $clock_reach_um * $dbu
+                                     || [lindex $entry 3] != [lindex $group 0 3])} {
             lappend groups $group
             set group {}
         }
