@@ -448,11 +448,15 @@ from the measured netlist in section 13.3 and is fixed at RTL freeze.
 
 The macros stand in two banks along the north and south edges. Each bank has
 an outer row at the core edge and an inner row, and each row holds two macros
-at its west and east ends, which leaves a central gap of about 870 µm. The
-macro pins are on one long edge (Metal2), and no signal crosses a macro, so
-every north macro is placed R0 and every south macro MX. The inner rows then
-face the middle band, and each outer row faces a channel of about 70 µm that
-carries only that row's nets and leaves through the central gap.
+toward its west and east ends. The outer rows stand against the core's side
+edges, which leaves a central gap of about 870 µm, and the inner rows stand
+60 µm back from them, which leaves 749 µm. The macro pins are on one long
+edge (Metal2), and no signal crosses a macro, so every north macro is placed
+R0 and every south macro MX. The inner rows then face the middle band, and
+each outer row faces a channel of about 70 µm that carries only that row's
+nets. A channel opens into the central gap at its inner end and into a 60 µm
+side passage beside the inner row at its outer end, so a wire to a pin takes
+the nearer end.
 
 =========  ===========  =======================================
 Bank       Row          Macros (west, east)
@@ -463,9 +467,13 @@ south      inner        echo SRAM 5, echo SRAM 6
 south      outer        echo SRAM 3, echo SRAM 4
 =========  ===========  =======================================
 
-Each channel holds the capture registers, address registers and tie cells of
-its two macros against their pins, and the rest of the channel is kept free by
-a soft blockage. The middle band holds, from west to east, the sample input
+Each channel holds the capture registers and tie cells of its two macros
+against their pins, and for the echo SRAMs also the write data, address and
+enable registers, which are moved there after global placement. The table
+SRAM's address and enable registers stay in the middle band, because they
+are formed from the sequencer's state within one cycle. The rest of each
+channel and the side passages are kept free by soft blockages. Run groute-5
+compares this floorplan with the one without side passages. The middle band holds, from west to east, the sample input
 register, the four row groups as a 2 × 2 array around the final adder, and the
 output register at the east edge. The AHB slave and register file sit in the
 north bank's central gap, next to the table SRAM and the north pins.
@@ -493,15 +501,15 @@ to the root, where the four root gates, their enable registers, the input
 register's gate and the buffer of the ungated branch stand together. Each
 root gate drives one 16x buffer, and the tree builder builds every branch
 below from 8x buffers, with leaf clusters of at most 8 sinks. Flip-flops
-that lie more than 300 µm from the tree buffer that drives them get a buffer
-of their own, to keep their clock-pin slew within 150 ps. Clock nets are
+that lie more than 300 µm from the tree buffer that drives them, or behind an
+SRAM from it so that their wire must go round the macro, get a buffer of
+their own, to keep their clock-pin slew within 150 ps. Clock nets are
 routed on Metal4 and Metal5 only. The SRAM clock pins are kept out of the
 tree builder, which would balance them with the flip-flops. After the tree,
 each SRAM gets a chain of three 16x repeaters from its domain's root (the
 echo gate, or the ungated branch for the table SRAM) to a repeater beside its
-clock pin. A chain head is padded only while its macros lead by more than the
-centre of the slow window plus a quarter of its width (4.06 ns), which no
-chain reaches. Before that, every branch whose flip-flops arrive on average
+clock pin. No chain head is padded, since the chains give less lead than
+the window asks for (section 11.1). Before that, every branch whose flip-flops arrive on average
 more than 0.1 ns before those of the lane branch, the largest, gets 16x
 buffers at its head until it is within reach or its latest flip-flop nears
 the insertion limit. Port budgets count from the flip-flops' mean latency, so
