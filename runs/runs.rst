@@ -69,6 +69,7 @@ groute-2    bc0c1ca   groute       −0.604    −1.074     −0.318    0       
 groute-3    3656061   groute       −0.282    −0.642     −0.250    0         .    SRAM address registers at pins
 groute-4    a0bcd49   groute       −0.546    −1.202     −0.251    0         .    SRAM write registers at pins
 groute-5    662aabc   groute       −0.267    −0.427     −0.243    0         .    adopted, 182 SRAM delay cells
+final-10    87b0416   routed       +0.229    .          +0.046    0         0    clean rebuild, 2 SRAM pins, 16 clock pins
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -156,3 +157,9 @@ repair, at the slow and fast corners, for the floorplan trial of
 inner SRAM rows, and the outer SRAMs' input registers moved to their pins.
 Runs groute-1 and groute-3 ran on 6 threads and the others on 8. Run
 groute-5 was adopted.
+
+Run final-10 is ``make signoff`` at commit ``87b0416`` in a fresh clone
+with an empty build folder on 8 threads (``runs/final-10.rst``). Its figures
+are sign-off's worst over every corner and mode. It gave SIGNOFF FAIL on two
+SRAM output loads and 16 clock-pin slews, and the SRAM lead missed the own
+check's window.
