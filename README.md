@@ -10,9 +10,9 @@ and an AHB-Lite slave loads the delay tables, gates and weights. The design is
 specified in `doc/specification.rst` and `doc/interface.rst`, and chip
 integration is described in `doc/integration.rst`.
 
-![Routed block of run final-9](doc/images/routed.png)
+![Routed block of run final-10](doc/images/routed.png)
 
-The picture shows the final database of run final-9: the macros in grey, the
+The picture shows the final database of run final-10: the macros in grey, the
 four row groups in red, orange, green and blue, the echo buffer in purple, the
 table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
 repair and other cells in light grey. It is made by `flow/layout_picture.py`
@@ -20,86 +20,74 @@ repair and other cells in light grey. It is made by `flow/layout_picture.py`
 
 ## Status
 
-The block passes the full `signoff` run with verdict **SIGNOFF PASS**
-(run final-9). Two targets of the project's own stay open, the SRAM clocks'
-lead and the cell count (`signoff/pending`). The flow runs from RTL to a
-routed GDS at full size.
-The latest full `signoff` run (run final-9, `runs/final-9.rst`, recorded in
-`runs/signoff.csv`) passes every check, with setup and hold met at every
-corner and in both modes and no pin over its slew or capacitance limit.
-Run final-9 is the `eco` stage at commit `6920fa5` on the route database
-of run route-6 (the flow at commit `928fbae` from an empty build folder),
-finished and signed off with the own checks by `make signoff`, and the
-hand-off views (`make views`) were built from that database. The RTL was
-frozen at commit `ba895fa` and changed once since, at commit `9ad1c2d`,
-for the netlist-against-RTL check. The outline (core 2,437.9 µm ×
-1,625.4 µm, die 2,472.1 µm × 1,648.1 µm, width 1.5 times the height) is
-derived in section 13.3 of the specification from the measured starting
-utilization.
+The block is not signed off. Run final-10, `make signoff` at commit
+`87b0416` from a fresh clone and an empty build folder on 8 threads
+(`runs/final-10.rst`), gave **SIGNOFF FAIL**: two SRAM outputs of echo
+SRAM 5 drive up to 74.2 fF against 64 fF, and 16 clock pins behind an
+SRAM see up to 323 ps of slew at the typical corner against 150 ps. Every
+other sign-off check passed, and every own check but the SRAM clock lead.
+Commits `68b76bc` (SRAM output loads judged with the eco stage's margin)
+and `766af22` (clock buffers for flip-flops behind an SRAM) fix the two
+causes, and run final-12 is the same rebuild at `766af22`. No release has
+been made.
 
-The `eco` stage repairs both corners on the routed block's extracted wires
-and routes every signal net again. It extracts as sign-off does, with each
-cut at the tech LEF's resistance and the capacitance scaled by 1.12 at the
-slow corner and 0.88 at the fast one (`flow/extract.tcl`). Because the
-full reroute moves loads by more than 17%, it judges loads and slews
-against their limits divided by 1.3, once on the extracted wires and again
-on its own global route, with Metal5's capacitance taken from a fit of the
-extraction (`runs/final-6.rst` to `runs/final-9.rst`). Echo SRAM 0, the
-table SRAM and echo SRAMs 3 and 4 face their pins into channels open at
-one end, so wires to those pins run up to 1,250 µm longer than the pins'
-distance. The last pins move with every change to the stage: runs eco-13 to
-eco-16 each left one to nine pins over a limit, in different places, so
-eco-17's clean result gives later changes no margin to count on.
-
-The drc check runs the kit's main rules. Its extra rule sets are left out
-(`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release run
-leaves them out for a block of over 10,000 cells, and metal density is not
-checked.
+The outline (core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm,
+width 1.5 times the height) is derived in section 13.3 of the specification
+and held by the locked limits. The RTL was frozen at commit `ba895fa` and
+changed once since, at commit `9ad1c2d`, for the netlist-against-RTL check.
+The inner SRAM rows stand 60 µm back from the core's side edges, so each
+outer row's channel opens at both ends, and the echo SRAMs' input registers
+stand against their pins (run groute-5, `runs/groute-5.rst`). The eco stage
+judges loads and slews against their limits divided by 1.15. Every stage and
+the sign-off run use 8 threads, make's default, since the detailed router's
+result depends on the thread count.
 
 The targets of the specification against the measured results are listed
-below. Runs are recorded in `runs/runs.rst`.
+below. Runs are recorded in `runs/runs.rst`, and sign-off's figures in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Beam samples per cycle | 1.0 | 1.0 | bench `workload` | met |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | `signoff --only` in CI | met |
-| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-9 | met |
-| Netlist against RTL | proved or simulated equal | 14,045 of 14,253 registers proved, the other 208 equal in 64 random runs of 20,000 cycles | final-2 | met |
-| Placed setup WNS, slow corner, ideal clocks | at least −0.376 ns (5% of 7.52 ns) | −0.010 ns, one endpoint | trial-9 | met |
-| Setup after routing, every corner and mode | no negative slack | +0.204 ns (slow corner, func) | final-9 | met |
-| Hold and removal, every corner and mode | no negative slack | hold +0.065 ns (fast corner, both modes) | final-9 | met |
-| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.604 ns max, 2.282 ns mean, skew 0.892 ns | final-9, `make clock-report` | met |
-| SRAM clocks ahead of the flip-flops | 0.5 ± 0.1 ns | 0.347 to 0.476 ns, six of the seven echo SRAMs outside | final-9, `make clock-report` | open |
-| Clock-pin slew, typical corner | at most 150 ps | 131 ps at most | final-9 | met |
-| Slew and capacitance limits | none over | none over, every corner and mode | final-9 | met |
-| Scan shift through every chain of the routed netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-9, `make scan-shift` | met |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-10 | met |
+| Netlist against RTL | proved or simulated equal | 44,877 of 45,085 compare points proved, the other 208 equal in 20,000 random cycles | final-10 | met |
+| Setup after routing, every corner and mode | no negative slack | +0.229 ns | final-10 | met |
+| Hold and removal, every corner and mode | no negative slack | +0.046 ns | final-10 | met |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.579 ns max, 2.298 ns mean, skew 0.823 ns | final-10, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | echo SRAMs 0.750 to 0.824 ns slow, 0.258 to 0.303 ns fast; table SRAM 1.104 ns slow | final-10, `make clock-report` | open |
+| Clock-pin slew, typical corner | at most 150 ps | 322.7 ps, 16 of 14,269 pins over | final-10 | open, fixed in `766af22` |
+| Slew and capacitance limits | none over | 2 SRAM outputs over (74.2 and 70.3 fF against 64 fF) | final-10 | open, fixed in `68b76bc` |
+| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-10, `make scan-shift` | met |
 | Four-state reset simulation | no control output unknown after reset | pass | synthesized netlist, `make reset-check` | met |
-| Die aspect | width 1.5 × height | 1.5000 (2,472.1 × 1,648.1 µm) | final-2 | met |
+| Die area and aspect | at most 4,074,300 µm², width 1.49 to 1.51 × height | 4,074,253 µm², 1.5000 | final-10 | met |
 | Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
-| Routing and antennas | no router violation, no antenna violation | sign-off 0 and 0; the flow's router reports 6 shorts at an SRAM's VSS pin | final-9 | met at sign-off |
-| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated | as stated, TopMetal2 empty | final-2 | met |
-| Static IR drop per rail | under 3% | 0.072% (0.86 mV) worst, from the 704 and 726 TopMetal2 feed points | final-9 | met |
-| DRC | no marker | 0 markers, the kit's main rules | final-9 | met |
-| LVS | every pin on its net | 241,287 instances, 95,708 nets and 539 ports compared, no fault | final-9 | met |
-| Idle standard-cell power | at most 15% of full load | 6.5% (14.05 of 217.03 mW, typical corner, extracted) | final-9, `make power-idle` | met |
-| Cell count | about 32,000 (plan) | 65,075 logic cells | final-2 | missed, planned size moved to the measurement |
+| Routing and antennas | no router violation, no antenna violation | 0 and 0, in the flow's router and at sign-off | final-10 | met |
+| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated, TopMetal2 the chip's | as stated, no TopMetal2 shape, fill included | final-10 | met |
+| Static IR drop per rail, full load | under 3% | VDD 0.13% (1.52 mV), VSS 0.12% (1.45 mV), 197.6 mW | final-10 | met |
+| DRC | no marker | 0 markers, the kit's main rules | final-10 | met |
+| LVS | every pin on its net | pass | final-10 | met |
+| Idle standard-cell power | at most 15% of full load | 6.5% (14.12 of 215.94 mW, `make power-idle`) | final-10 | met |
+| Cell count | about 32,000 (requirement's estimate) | 65,075 logic cells | final-10 | missed, planned size corrected to the measurement |
 
 The open items and their causes:
 
-- The echo SRAMs are clocked 0.347 to 0.386 ns ahead of the flip-flops'
-  mean after routing (run final-9), where the tree aims for 0.5 ± 0.1 ns
-  on placement estimates. The eco stage's late clock buffers pull the mean
-  earlier and the full reroute spreads the SRAM branches. Without those
-  buffers (run final-7) one SRAM was 1 ps outside and insertion 2.683 ns;
-  aiming the taps 0.08 ns earlier (run final-5) cost setup and insertion.
-- The cell count is about twice the plan's estimate (row cell_count).
-- The detailed router of the eco stage ends with six shorts between an echo
-  clock net and the Metal4 VSS pin at echo SRAM 5's edge, which sign-off's
-  routing check, DRC and LVS do not find. Which reading is right has not
-  been settled.
-- Mending the last pins on the routed database with an incremental route
-  fails on this block (run touch-1, `runs/final-8.rst`), so every eco
-  change is judged only after a full reroute of about 50 minutes.
+- The echo SRAMs' clocks come from chains of 16x repeaters that start at
+  the echo root gate, and lead the flip-flops' mean by up to 0.82 ns at
+  the slow corner and 0.30 ns at the fast corner, short of the window that
+  covers the macros' input hold without delay cells. Padding the chains to
+  0.5 ns (run final-9) and leaving them unpadded (run final-10) were tried.
+  The next attempt takes the SRAM clocks nearer the clock pin.
+- The cell count is about twice the requirement's estimate (row
+  cell_count of `signoff/pending`).
+- Sign-off's full-load power (197.6 mW in all, 159.5 mW of standard cells
+  on run final-9's database) and the idle test's full load (217.0 mW of
+  standard cells) differ, because sign-off counts every pin's toggles in a
+  gate-level run and the test propagates the RTL run's register activity
+  through the logic. The idle ratio is taken within the test.
+- The strict antenna deck and metal density were not run. The drc check
+  runs the kit's main rules and leaves its extra rule sets out
+  (`decks.extra_rules = false` in `signoff/beamformer.toml`).
 
 Four mutants of the CI draw survive within the bars. Each changes no output
 of the block, as far as the bench and a reading of the RTL show: the table
@@ -120,17 +108,21 @@ the floorplan check on a bad input, which must fail), and `signoff run
 
 `make signoff` rebuilds every stage from synthesis to GDS and the hand-off
 views, runs every own check and its bad-input twin, and then `signoff run`
-with `--record`. It takes hours and runs outside CI. The stages are `synth`,
+with `--record`. It took two hours in run final-10 and runs outside CI. The
+stages are `synth`,
 `floorplan`, `global-place`, `place`, `scan`, `cts`, `route`, `eco`, `finish`
 and `gds`; each saves its database in `build/beamformer/` (another folder with
 `BUILD=`) and runs again only when the content of its inputs changes. `make
 views` writes the hand-off views to `build/beamformer/views/`: GDS, abstract
-LEF, Liberty for the slow, typical and fast corners, the netlist with and
-without supplies, SPEF and SDC.
+LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist
+with and without supplies, SDC for the func and shift modes and the scan
+chain description, and loads each view as its user will
+(`doc/release.rst` lists them).
 
 The own checks are `make check-floorplan`, `scan-shift`, `reset-check`,
-`clock-report`, `power-idle` and `views-bad`, each but the last with a `-bad`
-twin that must see the check fail on a bad input, and `make power-sources`
+`clock-report`, `power-idle`, `vectors` and `views-bad`, each but the last
+with a `-bad` twin that must see the check fail on a bad input. `views-bad`
+feeds each view's loading check a bad input, and `make power-sources`
 regenerates the IR-drop feed points in `signoff/beamformer.sources.toml`.
 `python3 model/generate_vectors.py` rebuilds `tests/cases/`, and
 `tb/run_bench.sh` runs the testbench with Verilator outside `signoff`.
@@ -175,8 +167,8 @@ runs are `workload`, `steering`, `ramp`, `start`, `drain`, `core_reset`,
 `design.json` lists them. The sign-off checks `bench`, `coverage` and
 `mutants` run all twelve on the RTL, and `gatesim` runs them on the
 synthesized and the final netlist from three random starts and from all
-ones (run final-9). `make vectors` is not one of the own checks of `make
-signoff`.
+ones (run final-10). `make vectors` and `make vectors-bad` are own checks
+of `make signoff`.
 
 ## Contents
 
