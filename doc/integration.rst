@@ -16,7 +16,8 @@ The core runs at 133 MHz on ``clk`` and the AHB-Lite slave at 50 MHz on
 ``hclk``. Signals use Metal1 to Metal5, the supply pins lie on TopMetal1, and
 TopMetal2 is left to the chip. Function, ports and registers are given in the
 specification and the interface description. Unless stated otherwise, the
-figures below are taken from run final-9.
+figures below are taken from run final-9. The IR-drop figures are from run
+final-12, and the other figures have not yet been taken again from it.
 
 2 Views
 =======
@@ -31,7 +32,7 @@ listed below.
 File                                   Contents                                Loaded by
 =====================================  ======================================  =====================================
 ``beamformer.gds``                     layout with the kit's cell and SRAM     KLayout, against the abstract's
-                                       layouts, without TopMetal2 fill         outline (``flow/gds_view.py``)
+                                       layouts, nothing on TopMetal2           outline (``flow/gds_view.py``)
 ``beamformer.lef``                     abstract, whole-block obstructions      OpenROAD, against the database's
                                        on Metal1 to TopMetal1                  ports, edges and outline
                                                                                (``tests/check_abstract.tcl``)
@@ -170,19 +171,16 @@ cells. The block's own static drop, from the feed points down to its cells,
 is listed below together with the part left for the chip's grid down to the
 feed points.
 
-=====  ======================  =================  =====================
-Rail   Block drop, sign-off    Left for the chip  Block drop estimated
-                                                  at full load
-=====  ======================  =================  =====================
-VDD    0.066% (0.79 mV)        2.934%             0.22%
-VSS    0.072% (0.86 mV)        2.928%             0.24%
-=====  ======================  =================  =====================
+=====  ======================  =================
+Rail   Block drop, sign-off    Left for the chip
+=====  ======================  =================
+VDD    0.13% (1.56 mV)         2.87%
+VSS    0.13% (1.51 mV)         2.87%
+=====  ======================  =================
 
-The sign-off analysis takes the mean power of the whole workload run
-(64.99 mW at the typical corner). The firing window alone draws 217.03 mW of
-standard-cell power (``make power-idle``), so the last column scales the drop
-by that ratio as an estimate. The chip should budget its grid against the
-estimate, which leaves it 2.76% on the worse rail.
+The sign-off analysis of run final-12 takes the power of the full-load
+window of the workload run (197.64 mW at the typical corner), so the chip
+can budget its grid against these figures.
 
 5 Clocks
 ========
@@ -326,10 +324,8 @@ chain is long, the bit shifted in first stands in the flip-flop next to
 The following items are not covered by the block's sign-off and are left to
 the chip:
 
-- TopMetal2 fill over the block. The final database of run final-9 fills
-  every layer up to TopMetal2, and the hand-off GDS drops the 37,961
-  TopMetal2 fill shapes so that the chip's straps meet no block metal on
-  that layer.
+- Fill on TopMetal2 around the chip's straps. The block draws nothing on
+  TopMetal2, fill included.
 - Metal density on every layer. The block carries the fill of the finish
   stage on Metal1 to TopMetal1, and its sign-off does not check density.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out. It

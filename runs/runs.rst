@@ -70,6 +70,8 @@ groute-3    3656061   groute       −0.282    −0.642     −0.250    0       
 groute-4    a0bcd49   groute       −0.546    −1.202     −0.251    0         .    SRAM write registers at pins
 groute-5    662aabc   groute       −0.267    −0.427     −0.243    0         .    adopted, 182 SRAM delay cells
 final-10    87b0416   routed       +0.229    .          +0.046    0         0    clean rebuild, 2 SRAM pins, 16 clock pins
+final-11    68b76bc   routed       .         .          .         0         0    eco on final-10, 16 clock pins
+final-12    766af22   routed       +0.324    .          +0.043    0         0    clean rebuild, SIGNOFF PASS
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -163,3 +165,8 @@ with an empty build folder on 8 threads (``runs/final-10.rst``). Its figures
 are sign-off's worst over every corner and mode. It gave SIGNOFF FAIL on two
 SRAM output loads and 16 clock-pin slews, and the SRAM lead missed the own
 check's window.
+Run final-11 is the eco stage at commit ``68b76bc`` on run final-10's route
+database, and failed sign-off on the clock pins alone. Run final-12 is
+``make signoff`` at commit ``766af22`` from an empty build folder
+(``runs/final-12.rst``) and gave SIGNOFF PASS, with the SRAM lead of the
+own clock report still open.
