@@ -28,7 +28,7 @@ export BUILD_DIR  := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 export CELL_LIB_SLOW SRAM_LIB_SLOW LEF_FILES LIB_FILES FAST_LIB_FILES RC_FILE RCX_RULES RTL_FILES RTL_INCLUDES
 
-.PHONY: all synth floorplan global-place place groute route eco finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff clean FORCE
+.PHONY: all synth floorplan global-place place groute route eco finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff release clean FORCE
 all: groute
 
 $(LOGS) $(REPORTS) $(SIGS):
@@ -288,6 +288,11 @@ signoff: gds views | $(LOGS)
 	done; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Release bars on the final database, with its own output folder because
+# a run empties the one that it writes
+release: gds views
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --release --out $(BUILD)/signoff_release
 
 include flow/views.mk
 

@@ -738,8 +738,8 @@ eco           ``flow/eco.tcl``           ``eco.odb``
 finish        ``flow/finish.tcl``        ``final.odb`` with DEF, netlist and SPEF
 ============  =========================  ==========================================
 
-Every stage, the views and the sign-off run use 8 threads, which is make's
-default (``THREADS`` in ``flow/settings.mk``). The detailed router divides
+Every stage, the views, the sign-off run and the release check (``make
+release``) use 8 threads, which is make's default (``THREADS`` in ``flow/settings.mk``). The detailed router divides
 its work by thread, so its result, and every stage after it, can differ
 between thread counts, and a run repeats another exactly only at the same
 count. Eight threads leave the rest of a 15-core machine to

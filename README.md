@@ -115,8 +115,11 @@ the floorplan check on a bad input, which must fail), and `signoff run
 
 `make signoff` rebuilds every stage from synthesis to GDS and the hand-off
 views, runs every own check and its bad-input twin, and then `signoff run`
-with `--record`. It took two to two and a half hours in runs final-10 to final-15 and runs outside CI. The
-stages are `synth`,
+with `--record`. It took two to two and a half hours in runs final-10 to
+final-15 and runs outside CI. `make release` then applies the release bars
+(`signoff run --release`) to the same database, at the same thread count,
+with its reports in `build/beamformer/signoff_release/`. The stages are
+`synth`,
 `floorplan`, `global-place`, `place`, `scan`, `cts`, `route`, `eco`, `finish`
 and `gds`; each saves its database in `build/beamformer/` (another folder with
 `BUILD=`) and runs again only when the content of its inputs changes. `make
