@@ -59,14 +59,18 @@ Release 1.0 is commit ``db4ce7b``, signed off by run final-15: ``make
 signoff`` at that commit from an empty build folder on 8 threads gave
 SIGNOFF PASS, and every own check passed. Run release-3, ``signoff run
 --release`` on run final-15's database, passed every release bar. Commits
-after ``db4ce7b`` change records and documents only, so ``make views`` at
-any of them rebuilds the files above from the same sources.
+after ``db4ce7b`` change records, documents and the ``release`` target of
+the Makefile only, so ``make views`` at any of them rebuilds the files
+above from the same sources. Run final-16 repeated ``make signoff`` at
+commit ``8ea0e55`` on another machine with every figure equal, and run
+release-4 (``make release`` on its database, 8 threads) passed every
+release bar.
 
 ==============================  =============================================
 Item                            Run final-15
 ==============================  =============================================
 Sign-off                        PASS, 29 checks
-Release bars                    PASS, 30 checks (run release-3)
+Release bars                    PASS, 30 checks (runs release-3, release-4)
 Own checks                      all pass, with their bad-input twins
 Setup and hold                  +0.373 ns and +0.043 ns, every corner and mode
 SRAM clock lead                 echo SRAMs 1.040 to 1.111 ns slow and 0.373

@@ -79,6 +79,8 @@ release-2   final-14  release      +0.378    .          +0.068    0         0   
 lead-4      db4ce7b   routed       .         .          .         0         0    SRAM chains across the channel
 final-15    db4ce7b   routed       +0.373    .          +0.043    0         0    clean rebuild, signed off, release 1.0
 release-3   final-15  release      +0.373    .          +0.043    0         0    release bars, SIGNOFF PASS
+final-16    8ea0e55   routed       +0.373    .          +0.043    0         0    clean rebuild, new machine, PASS
+release-4   final-16  release      +0.373    .          +0.043    0         0    make release, 8 threads, PASS
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -193,3 +195,8 @@ final-14's scan database, on 6 threads, without the eco stage
 PASS with every own check passing, which signs the block off as release
 1.0. Run release-3 is ``signoff run --release`` on its database
 (``runs/release-3.rst``) and gave SIGNOFF PASS with every release bar.
+Run final-16 is ``make signoff`` at commit ``8ea0e55`` from an empty build
+folder on a replaced machine (``runs/final-16.rst``). It gave SIGNOFF PASS
+with every own check passing, and every figure equal to run final-15's.
+Run release-4 is ``make release`` on its database at 8 threads
+(``runs/release-4.rst``) and gave SIGNOFF PASS with every release bar.

@@ -28,7 +28,12 @@ clock-report` included. Run release-3, `signoff run --release` on run
 final-15's database (`runs/release-3.rst`), gave SIGNOFF PASS with every
 release bar. The figures below, the hand-off notes (`doc/integration.rst`)
 and the release note (`doc/release.rst`) are run final-15's. Commits after
-`db4ce7b` change records and documents only.
+`db4ce7b` change records, documents and the `release` target of the
+Makefile only. Run final-16, the same `make signoff` at commit `8ea0e55`
+on a replaced machine (`runs/final-16.rst`), gave SIGNOFF PASS with every
+own check passing and every figure equal to run final-15's, and run
+release-4, `make release` on its database (`runs/release-4.rst`), passed
+every release bar at make's thread count.
 
 The outline (core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm,
 width 1.5 times the height) is derived in section 13.3 of the specification
