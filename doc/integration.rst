@@ -330,6 +330,14 @@ the chip:
   TopMetal2, fill included.
 - Metal density on every layer. The block carries the fill of the finish
   stage on Metal1 to TopMetal1, and its sign-off does not check density.
+  The kit's density deck on the block alone (run density-1, on run
+  final-16's GDS) finds no maximum exceeded, Activ at 35.1% and TopMetal1
+  at 35.4%, but Metal1 to Metal5 at 29.1%, 20.5%, 23.3%, 25.9% and 26.7%
+  against the global minimum of 35%. Metal2 to Metal5 have 67 windows of
+  800 µm below the local minimum of 25%, the lowest at 12.1% on Metal2
+  over the middle band, which denser fill raised by less than half a
+  point. The chip's fill can lift the global figures, but those windows
+  need a waiver or more drawn metal in the block.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out. It
   runs the main rules only.
 - The inside of the SRAM macros, which DRC and LVS treat as the kit's black

@@ -50,10 +50,25 @@ Table SRAM lead, slow and fast corner (ns)     1.389, 0.514    1.389, 0.514
 Router and antenna violations                  0, 0            0, 0
 =============================================  ==============  ==============
 
-The stages up to the final database took about 2 hours 5 minutes, and the
-own checks and the sign-off command the remaining 35 minutes. The GDS
+The final database was written at 04:53, after about 2 hours, of which
+routing took 55 minutes and the eco stage 51. The views, the own checks
+and the sign-off command took the remaining 42 minutes. The GDS
 files of the two runs were not compared byte for byte, since run
 final-15's build folder was lost with its machine.
+
+The timing views are written one corner a session. Their clock-to-output
+arcs were read to confirm that each carries its own corner's delays: the
+rising arc from ``clk`` to ``beam_data[0]`` at the smallest load (1 fF) is
+2.745 ns in the slow view, 1.749 ns in the typical view and 1.194 ns in the
+fast view.
+
+The strict antenna deck (the kit's ``antenna.drc`` with diodes not
+counted, as in run final-15) was run on this run's GDS with KLayout on 6
+threads, from 06:31 to 06:52 UTC. It marks the same two nets as in run
+final-15, at cumulative ratios of 205.9 (an input of echo SRAM 5 at
+(203.4, 312) µm) and 201.6 (a standard-cell gate at (780.6, 360) µm),
+both under the 220 that may stand. The kit's density deck was run on the
+same GDS as run density-1 (``runs/density-1.rst``).
 
 The four surviving mutants of the sign-off draw are the same as in run
 final-15, and the notes of the ``rtl``, ``drc`` and ``lvs`` checks leave

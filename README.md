@@ -91,13 +91,20 @@ The open items and known weaknesses:
   test.
 - Hold margin is thin: +0.043 ns at sign-off, and +0.013 ns on the eco
   stage's own fast-corner view.
-- Metal density was not checked, and the drc check runs the kit's main
-  rules and leaves its extra rule sets out (`decks.extra_rules = false` in
-  `signoff/beamformer.toml`). The SRAMs are black boxes to DRC and LVS.
+- The drc check runs the kit's main rules and leaves its extra rule sets
+  out (`decks.extra_rules = false` in `signoff/beamformer.toml`), and
+  checks no density. The SRAMs are black boxes to DRC and LVS.
+- Metal density is short of the kit's minimums. The kit's density deck,
+  run outside sign-off on run final-16's GDS with its fill, gives Metal1
+  to Metal5 29.1%, 20.5%, 23.3%, 25.9% and 26.7% against a global minimum
+  of 35%, and 67 windows of 800 µm on Metal2 to Metal5 below 25%, the
+  lowest at 12.1% on Metal2 over the middle band. Denser fill left those
+  windows almost unchanged (`runs/density-1.rst`), so the remedy is metal
+  that the design adds, which was not tried.
 - The strict antenna deck, which signoff does not run, marks two nets of
-  run final-15's GDS at cumulative ratios of 205.9 and 201.6 against the
-  limit of 200 (an echo SRAM 5 input and one standard-cell gate), below
-  the 220 that may stand (`runs/final-15.rst`).
+  the GDS of runs final-15 and final-16 at cumulative ratios of 205.9 and
+  201.6 against the limit of 200 (an echo SRAM 5 input and one
+  standard-cell gate), below the 220 that may stand (`runs/final-16.rst`).
 - The netlist-against-RTL check compares with `scan_en` low only, and 208
   of its compare points rest on random simulation.
 
