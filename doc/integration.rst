@@ -335,9 +335,11 @@ the chip:
   at 35.4%, but Metal1 to Metal5 at 29.1%, 20.5%, 23.3%, 25.9% and 26.7%
   against the global minimum of 35%. Metal2 to Metal5 have 67 windows of
   800 µm below the local minimum of 25%, the lowest at 12.1% on Metal2
-  over the middle band, which denser fill raised by less than half a
-  point. The chip's fill can lift the global figures, but those windows
-  need a waiver or more drawn metal in the block.
+  over the middle band. Fill at the kit's minimum clearance of 0.42 µm,
+  tried on a copy of the block, reached 26.2% to 42.0% on Metal1 to
+  Metal5 and left 27 windows below 25%, the lowest at 15.9%. The chip's
+  fill is therefore not expected to close them, and the remaining
+  windows need a waiver or more drawn metal in the block.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out. It
   runs the main rules only.
 - The inside of the SRAM macros, which DRC and LVS treat as the kit's black

@@ -90,8 +90,8 @@ The following are known and left open:
 - Metal1 to Metal5 are below the kit's global density minimum of 35%
   (20.5% to 29.1% with the block's fill), and 67 windows of 800 µm on
   Metal2 to Metal5 are below the local minimum of 25%, the lowest at 12.1%
-  (run density-1, the kit's density deck outside sign-off). Denser fill
-  did not close the lowest windows.
+  (run density-1, the kit's density deck outside sign-off). Fill at the
+  kit's minimum clearance, tried on a copy, left 27 windows below 25%.
 - The strict antenna deck, which sign-off does not run, marks two nets at
   cumulative ratios of 205.9 and 201.6 against 200 (an echo SRAM 5 input
   and one standard-cell gate), below the 220 that may stand.

@@ -98,9 +98,10 @@ The open items and known weaknesses:
   run outside sign-off on run final-16's GDS with its fill, gives Metal1
   to Metal5 29.1%, 20.5%, 23.3%, 25.9% and 26.7% against a global minimum
   of 35%, and 67 windows of 800 µm on Metal2 to Metal5 below 25%, the
-  lowest at 12.1% on Metal2 over the middle band. Denser fill left those
-  windows almost unchanged (`runs/density-1.rst`), so the remedy is metal
-  that the design adds, which was not tried.
+  lowest at 12.1% on Metal2 over the middle band. Fill at the kit's
+  minimum clearance, tried on a copy, still left Metal2 to Metal4 below
+  35% and 27 windows below 25% (`runs/density-1.rst`), so the remedy is
+  metal that the design adds, which was not tried.
 - The strict antenna deck, which signoff does not run, marks two nets of
   the GDS of runs final-15 and final-16 at cumulative ratios of 205.9 and
   201.6 against the limit of 200 (an echo SRAM 5 input and one
