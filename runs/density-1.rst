@@ -43,7 +43,7 @@ where Metal2 covers about 12%.
 Two trials removed the fill and filled again with 2 µm × 2 µm shapes as
 well as the 5 µm × 2 µm ones, 0.6 µm apart (``density_fill`` on Metal1 to
 Metal5). Trial A (06:15 to 06:28 UTC) kept the clearance of 1.0 µm to
-other metal. Trial B (06:59 to 07:12 UTC) took the kit's minimum filler
+other metal. Trial B (06:59 to 07:10 UTC) took the kit's minimum filler
 clearance of 0.42 µm (rule MFil.c). Their
 figures are compared below with the streamed layout's.
 
