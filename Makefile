@@ -28,7 +28,7 @@ export BUILD_DIR  := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 export CELL_LIB_SLOW SRAM_LIB_SLOW LEF_FILES LIB_FILES FAST_LIB_FILES RC_FILE RCX_RULES RTL_FILES RTL_INCLUDES
 
-.PHONY: all synth floorplan global-place place groute route eco finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff release clean FORCE
+.PHONY: all synth floorplan global-place place groute route eco finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture density density-check reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff release clean FORCE
 all: groute
 
 $(LOGS) $(REPORTS) $(SIGS):
@@ -157,15 +157,49 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUI
 # two messages are allowed and any other stops the stage.
 GDS_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 GDS_ALLOWED     := Matches GDS_ALLOW_EMPTY|No mapping for purpose .BLOCKAGE.
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(1)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(1) --map-files $(LAYER_MAP)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)
+	if grep -i "warning\|error" $(2) | grep -v -E "$(GDS_ALLOWED)"; then \
+	    echo "layout stream reported the lines above"; exit 1; fi
+endef
+
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(SIGS)/gds.sig | $(LOGS)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	    --output $(BUILD)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD) --map-files $(LAYER_MAP)
-	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
-	if grep -i "warning\|error" $(LOGS)/gds.log | grep -v -E "$(GDS_ALLOWED)"; then \
-	    echo "layout stream reported the lines above"; exit 1; fi
+	$(call stream,$(BUILD),$(LOGS)/gds.log)
+
+# ------------------------------------------------------------------
+# Release 1.1: metal density
+# ------------------------------------------------------------------
+# A metal-only change on release 1.0's database. Supply metal on free
+# tracks of Metal2 to Metal5, tied down to the Metal1 rails, and fill
+# by the kit's filler rules take the place of the release fill. The
+# folder holds the changed layout with the release's netlist.
+DENSITY        := $(BUILD)/density
+DENSITY_INPUTS  = $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v flow/density_plan.py flow/density_eco.py
+
+$(SIGS)/density.sig: $(BUILD)/final.gds FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(DENSITY_INPUTS)
+
+density: $(DENSITY)/final.gds
+$(DENSITY)/final.odb $(DENSITY)/final.def &: $(SIGS)/density.sig | $(LOGS)
+	mkdir -p $(DENSITY)
+	cp $(BUILD)/synth.v $(DENSITY)/synth.v
+	openroad -python -exit -no_init flow/density_eco.py export $(BUILD)/final.odb $(DENSITY)/plan_input.json \
+	    2>&1 | tee $(LOGS)/density.log
+	$(PYTHON_EXE) flow/density_plan.py $(BUILD)/final.gds $(DENSITY)/plan_input.json $(DENSITY)/plan.json \
+	    2>&1 | tee -a $(LOGS)/density.log
+	openroad -python -exit -no_init flow/density_eco.py apply $(BUILD)/final.odb $(DENSITY)/plan.json $(DENSITY)/final.odb \
+	    2>&1 | tee -a $(LOGS)/density.log
+
+$(SIGS)/density_gds.sig: $(DENSITY)/final.def FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(DENSITY)/final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) $(LEF_FILES)
+
+$(DENSITY)/final.gds: $(SIGS)/density_gds.sig | $(LOGS)
+	$(call stream,$(DENSITY),$(LOGS)/density_gds.log)
 
 # Scan chains stitched by placement on a copy of the placed database
 scan: $(BUILD)/scan.odb

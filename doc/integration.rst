@@ -337,9 +337,11 @@ the chip:
   800 µm below the local minimum of 25%, the lowest at 12.1% on Metal2
   over the middle band. Fill at the kit's minimum clearance of 0.42 µm,
   tried on a copy of the block, reached 26.2% to 42.0% on Metal1 to
-  Metal5 and left 27 windows below 25%, the lowest at 15.9%. The chip's
-  fill is therefore not expected to close them, and the remaining
-  windows need a waiver or more drawn metal in the block.
+  Metal5 and left 27 windows below 25%, the lowest at 15.9%. The kit
+  allows no waiver, and the chip's fill cannot reach inside the block, so
+  release 1.1 adds supply metal on the free tracks and fill by the kit's
+  filler rules inside the block (section 15 of the specification). Release
+  1.1 is not signed off yet.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out. It
   runs the main rules only.
 - The inside of the SRAM macros, which DRC and LVS treat as the kit's black

@@ -92,6 +92,8 @@ The following are known and left open:
   Metal2 to Metal5 are below the local minimum of 25%, the lowest at 12.1%
   (run density-1, the kit's density deck outside sign-off). Fill at the
   kit's minimum clearance, tried on a copy, left 27 windows below 25%.
+  Release 1.1, a metal-only change that adds supply metal and fill, is in
+  work and not released.
 - The strict antenna deck, which sign-off does not run, marks two nets at
   cumulative ratios of 205.9 and 201.6 against 200 (an echo SRAM 5 input
   and one standard-cell gate), below the 220 that may stand.

@@ -744,3 +744,47 @@ its work by thread, so its result, and every stage after it, can differ
 between thread counts, and a run repeats another exactly only at the same
 count. Eight threads leave the rest of a 15-core machine to
 a second run or to the testbench beside it.
+
+15 Metal density
+================
+
+The kit asks for 35% to 60% of Metal1 to Metal5 over the die and at least
+25% of Metal2 to Metal5 in any window of 800 µm. Release 1.0 carries the
+finish stage's fill only, and is short of both (runs density-1 and
+density-2). Release 1.1 closes this as a metal-only change on release
+1.0's database, made by the ``density`` stage (``flow/density_plan.py`` on
+the release GDS, ``flow/density_eco.py`` on the release database). No
+cell, pin, net or clock-tree wire changes.
+
+The signal wiring between the SRAM banks covers 10% to 16% of each layer
+in short segments spread over every track, so the gaps between wires are
+mostly too narrow for a filler. The change therefore draws supply metal
+on the free routing tracks and fills what is left, as listed below.
+
+==================  ==========================================================
+Item                Rule
+==================  ==========================================================
+Supply wires        0.2 µm wide on the routing tracks of Metal2 to Metal5
+                    (Metal2 and Metal4 upright at 0.48 µm, Metal3 and Metal5
+                    across at 0.42 µm), at least 1.0 µm long
+Clearance           0.28 µm from all other metal, 1.0 µm beyond the SRAM
+                    boxes, and inside the core
+Nets                VDD on even tracks and VSS on odd ones, or the other net
+                    where only that one can be tied
+Ties                each wire tied by at least one via: Metal2 to a Metal1
+                    rail, each layer above to a supply wire of its net one
+                    layer below; a wire without a legal tie is left out
+Cuts                ``Via1_XY``, ``Via2_YX``, ``Via3_XY``, ``Via4_YX``,
+                    0.30 µm from any other cut of their layer
+Fill                5 × 5, 5 × 2, 2 × 5 and 2 × 2 µm shapes on Metal1 to
+                    Metal5, 0.6 µm apart and 0.42 µm from other metal, in
+                    place of the finish stage's fill; none over the SRAMs
+                    below Metal5
+TopMetal1           unchanged, with its straps, vias and fill
+==================  ==========================================================
+
+The 0.28 µm clearance is the track pitch less one wire, above the kit's
+0.24 µm spacing for wide metal, so a supply wire never narrows a signal
+track. The supply wires join the grid, which lowers its resistance and adds
+a little decoupling, and gives the extractor a known potential next to the
+signal wires instead of floating metal.

@@ -82,6 +82,7 @@ release-3   final-15  release      +0.373    .          +0.043    0         0   
 final-16    8ea0e55   routed       +0.373    .          +0.043    0         0    clean rebuild, new machine, PASS
 release-4   final-16  release      +0.373    .          +0.043    0         0    make release, 8 threads, PASS
 density-1   final-16  density      .         .          .         .         .    kit's density deck, 67 windows low
+density-2   final-16  density      .         .          .         .         .    free area and fill reach, low windows
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -202,4 +203,6 @@ with every own check passing, and every figure equal to run final-15's.
 Run release-4 is ``make release`` on its database at 8 threads
 (``runs/release-4.rst``) and gave SIGNOFF PASS with every release bar.
 Run density-1 is the kit's density deck on run final-16's GDS, outside
-sign-off, with a trial of denser fill on a copy (``runs/density-1.rst``).
+sign-off, with a trial of denser fill on a copy (``runs/density-1.rst``). Run
+density-2 measures the free area and the reach of fill in the lowest
+windows of that GDS (``runs/density-2.rst``).

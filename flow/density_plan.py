@@ -1,0 +1,329 @@
+# ------------------------------------------------------------------
+# density_plan.py    supply metal and fill for metal density
+# ------------------------------------------------------------------
+import bisect
+import json
+import multiprocessing
+import sys
+import time
+
+import klayout.db as kdb
+
+gds_path, input_path, plan_path = sys.argv[1:4]
+
+# GDS layer numbers of the kit
+METAL = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+CUT = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66}
+FILL_DATATYPE = 22
+
+# Drawn supply metal
+# The 0.28 um clearance is the track pitch less a wire, above the kit's
+# 0.24 um wide-metal spacing. Cuts keep 0.30 um, above the 0.29 um that
+# a cut with three close neighbours needs.
+WIDTH = 0.20
+CLEARANCE = 0.28
+CUT_CLEARANCE = 0.30
+CUT_HALF = 0.095
+MIN_LENGTH = 1.0
+MACRO_MARGIN = 1.0
+GRID = 0.005
+
+# Layer, direction, track pitch and the via that ties it to the layer below
+STACK = [
+    ("Metal2", "vertical", 0.48, "Via1", "Via1_XY"),
+    ("Metal3", "horizontal", 0.42, "Via2", "Via2_YX"),
+    ("Metal4", "vertical", 0.48, "Via3", "Via3_XY"),
+    ("Metal5", "horizontal", 0.42, "Via4", "Via4_YX"),
+]
+
+# Pad half sizes of those vias, (x, y) below and above the cut
+PADS = {
+    "Via1_XY": ((0.145, 0.105), (0.100, 0.145)),
+    "Via2_YX": ((0.105, 0.145), (0.145, 0.100)),
+    "Via3_XY": ((0.145, 0.105), (0.100, 0.145)),
+    "Via4_YX": ((0.105, 0.145), (0.145, 0.100)),
+}
+
+# Fill by the kit's filler rules
+# Shapes of 2 um to 5 um, 0.6 um apart and 0.42 um from other metal. The
+# smallest shape is tried at four offsets of its grid.
+FILL_SPACING = 0.6
+FILL_CLEARANCE = 0.42
+FILL_SHAPES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)]
+FILL_ORIGINS = [(0.0, 0.0), (1.3, 0.0), (0.0, 1.3), (1.3, 1.3)]
+
+started = time.time()
+
+
+def log(text):
+    print(f"density_plan: {time.time() - started:7.1f} s  {text}", flush=True)
+
+
+def snap_in(low, high):
+    return round(-(-low // GRID) * GRID, 3), round((high // GRID) * GRID, 3)
+
+
+layout = kdb.Layout()
+layout.read(gds_path)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def box(x1, y1, x2, y2):
+    return kdb.Box(um(x1), um(y1), um(x2), um(y2))
+
+
+def shapes(number, datatype):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return kdb.Region()
+    return kdb.Region(top.begin_shapes_rec(index))
+
+
+with open(input_path) as handle:
+    floor = json.load(handle)
+core = box(*floor["core"])
+macros = kdb.Region()
+for macro in floor["macros"]:
+    macros.insert(box(*macro))
+macros.merge()
+log(f"read {gds_path}")
+
+# ------------------------------------------------------------------
+# Metal and cuts as released, fill aside
+# ------------------------------------------------------------------
+metal = {}
+for name, number in METAL.items():
+    metal[name] = (shapes(number, 0) + shapes(number, 2)).merged()
+    log(f"{name}: {metal[name].count()} polygons")
+
+
+class CutIndex:
+    def __init__(self, region):
+        self.cells = {}
+        for polygon in region.each():
+            center = polygon.bbox().center()
+            self.add(center.x * dbu, center.y * dbu)
+
+    def add(self, x, y):
+        self.cells.setdefault((int(x), int(y)), []).append((x, y))
+
+    def clear(self, x, y):
+        reach = 2 * CUT_HALF + CUT_CLEARANCE
+        for i in (int(x) - 1, int(x), int(x) + 1):
+            for j in (int(y) - 1, int(y), int(y) + 1):
+                for cx, cy in self.cells.get((i, j), ()):
+                    if abs(cx - x) < reach and abs(cy - y) < reach:
+                        return False
+        return True
+
+
+cuts = {}
+for name, number in CUT.items():
+    cuts[name] = CutIndex(shapes(number, 0))
+    log(f"{name}: {sum(len(v) for v in cuts[name].cells.values())} cuts")
+
+# ------------------------------------------------------------------
+# Free track segments
+# ------------------------------------------------------------------
+def free_segments(layer, direction, pitch):
+    half = WIDTH / 2
+    if direction == "vertical":
+        blocked = metal[layer].sized(um(CLEARANCE + half), um(CLEARANCE))
+    else:
+        blocked = metal[layer].sized(um(CLEARANCE), um(CLEARANCE + half))
+    blocked += macros.sized(um(MACRO_MARGIN + CLEARANCE + half))
+    inner = core.enlarged(-um(CLEARANCE + half), -um(CLEARANCE + half))
+    allowed = kdb.Region(inner) - blocked
+
+    lines = kdb.Region()
+    if direction == "vertical":
+        first = int(-(-inner.left * dbu // pitch))
+        last = int(inner.right * dbu // pitch)
+        for track in range(first, last + 1):
+            x = um(track * pitch)
+            lines.insert(kdb.Box(x - 1, inner.bottom, x + 1, inner.top))
+    else:
+        first = int(-(-inner.bottom * dbu // pitch))
+        last = int(inner.top * dbu // pitch)
+        for track in range(first, last + 1):
+            y = um(track * pitch)
+            lines.insert(kdb.Box(inner.left, y - 1, inner.right, y + 1))
+
+    segments = {}
+    for piece in (lines & allowed).each():
+        bounds = piece.bbox()
+        if direction == "vertical":
+            track = round(bounds.center().x * dbu / pitch)
+            low, high = snap_in(bounds.bottom * dbu + 0.001, bounds.top * dbu - 0.001)
+        else:
+            track = round(bounds.center().y * dbu / pitch)
+            low, high = snap_in(bounds.left * dbu + 0.001, bounds.right * dbu - 0.001)
+        if high - low >= MIN_LENGTH:
+            segments.setdefault(track, []).append((low, high))
+    for track in segments:
+        segments[track].sort()
+    return segments
+
+
+# ------------------------------------------------------------------
+# Supply metal, tied down layer by layer
+# ------------------------------------------------------------------
+# Below Metal2 the ties land on the Metal1 rails; above, on the wires
+# drawn one layer down. A segment with no legal tie is left out.
+rails = sorted((round((y1 + y2) / 2, 3), x1, x2, net) for net, x1, y1, x2, y2 in floor["rails"])
+rail_centers = [rail[0] for rail in rails]
+
+wires = {"VDD": [], "VSS": []}
+vias = {"VDD": [], "VSS": []}
+drawn = {}
+below = None
+summary = []
+
+for layer, direction, pitch, cut_layer, via in STACK:
+    segments = free_segments(layer, direction, pitch)
+    (low_x, low_y), (up_x, up_y) = PADS[via]
+    index = cuts[cut_layer]
+    placed = {}
+    length = 0.0
+    dropped = 0
+
+    for track, pieces in segments.items():
+        position = round(track * pitch, 3)
+        preferred = ("VDD", "VSS") if track % 2 == 0 else ("VSS", "VDD")
+        for low, high in pieces:
+            candidates = {"VDD": [], "VSS": []}
+            if below is None:
+                first = bisect.bisect_left(rail_centers, low + up_y)
+                last = bisect.bisect_right(rail_centers, high - up_y)
+                for center, x1, x2, net in rails[first:last]:
+                    if x1 + low_x <= position <= x2 - low_x:
+                        candidates[net].append((position, center))
+            else:
+                lower, crossing_pitch = below
+                first = int(-(-(low + up_x if direction == "horizontal" else low + up_y) // crossing_pitch))
+                last = int((high - up_x if direction == "horizontal" else high - up_y) // crossing_pitch)
+                for other in range(first, last + 1):
+                    margin = low_y if direction == "horizontal" else low_x
+                    starts, spans = lower.get(other, ((), ()))
+                    found = bisect.bisect_right(starts, position - margin) - 1
+                    if found >= 0:
+                        start, end, net = spans[found]
+                        if position + margin <= end:
+                            point = round(other * crossing_pitch, 3)
+                            if direction == "horizontal":
+                                candidates[net].append((point, position))
+                            else:
+                                candidates[net].append((position, point))
+            chosen = None
+            for net in preferred:
+                legal = [p for p in candidates[net] if index.clear(*p)]
+                if legal:
+                    chosen = net
+                    break
+            if chosen is None:
+                dropped += 1
+                continue
+            for x, y in candidates[chosen]:
+                if index.clear(x, y):
+                    index.add(x, y)
+                    vias[chosen].append([via, x, y])
+            if direction == "vertical":
+                rect = [layer, position - WIDTH / 2, low, position + WIDTH / 2, high]
+            else:
+                rect = [layer, low, position - WIDTH / 2, high, position + WIDTH / 2]
+            wires[chosen].append([round(v, 3) if not isinstance(v, str) else v for v in rect])
+            placed.setdefault(track, []).append((low, high, chosen))
+            length += high - low
+
+    crossings = {}
+    for track, spans in placed.items():
+        spans.sort()
+        crossings[track] = ([span[0] for span in spans], spans)
+    below = (crossings, pitch)
+    drawn[layer] = placed
+    summary.append(f"{layer}: {sum(len(p) for p in placed.values())} segments, {length:.0f} um, {dropped} untied left out")
+    log(summary[-1])
+
+# ------------------------------------------------------------------
+# Fill around metal old and new
+# ------------------------------------------------------------------
+# Above Metal1 the supply wires take most free tracks, so little room
+# for a filler is left there.
+new_metal = {name: kdb.Region() for name in METAL}
+for net in wires:
+    for layer, x1, y1, x2, y2 in wires[net]:
+        new_metal[layer].insert(box(x1, y1, x2, y2))
+    for via, x, y in vias[net]:
+        (low_x, low_y), (up_x, up_y) = PADS[via]
+        number = int(via[3])
+        lower = "Metal1" if number == 1 else f"Metal{number}"
+        upper = f"Metal{number + 1}"
+        new_metal[lower].insert(box(x - low_x, y - low_y, x + low_x, y + low_y))
+        new_metal[upper].insert(box(x - up_x, y - up_y, x + up_x, y + up_y))
+
+# Filled in tiles of 200 um, pass by pass, with footprints that carry
+# half the fill spacing on each side. A footprint is kept where it
+# overlaps no obstacle and no footprint kept before it.
+half_space = FILL_SPACING / 2
+TILE = 200.0
+
+
+def fill_layer(layer):
+    obstacles = (metal[layer] + new_metal[layer]).merged().sized(um(FILL_CLEARANCE - half_space))
+    if layer != "Metal5":
+        obstacles += macros.sized(um(MACRO_MARGIN))
+    rects = []
+    x = core.left * dbu
+    while x < core.right * dbu:
+        y = core.bottom * dbu
+        while y < core.top * dbu:
+            right = min(x + TILE, core.right * dbu)
+            top_edge = min(y + TILE, core.top * dbu)
+            blockers = obstacles & kdb.Region(box(x, y, right, top_edge).enlarged(um(1.0), um(1.0)))
+            for width, height in FILL_SHAPES:
+                for origin_x, origin_y in FILL_ORIGINS if (width, height) == FILL_SHAPES[-1] else FILL_ORIGINS[:1]:
+                    step_x = width + FILL_SPACING
+                    step_y = height + FILL_SPACING
+                    candidates = kdb.Region()
+                    candidates.merged_semantics = False
+                    column = int(-(-(x - origin_x) // step_x))
+                    while origin_x + (column + 1) * step_x <= right:
+                        row = int(-(-(y - origin_y) // step_y))
+                        while origin_y + (row + 1) * step_y <= top_edge:
+                            left = origin_x + column * step_x
+                            bottom = origin_y + row * step_y
+                            candidates.insert(box(left, bottom, left + step_x, bottom + step_y))
+                            row += 1
+                        column += 1
+                    kept = candidates.not_overlapping(blockers)
+                    if kept.is_empty():
+                        continue
+                    for footprint in kept.each():
+                        bounds = footprint.bbox()
+                        left = bounds.left * dbu + half_space
+                        bottom = bounds.bottom * dbu + half_space
+                        rects.append([round(left, 3), round(bottom, 3), round(left + width, 3), round(bottom + height, 3)])
+                    blockers += kept
+            y += TILE
+        x += TILE
+    return rects
+
+
+# Layers in parallel, in processes forked with the regions in memory
+with multiprocessing.get_context("fork").Pool(len(METAL)) as pool:
+    fill = dict(zip(METAL, pool.map(fill_layer, METAL)))
+for layer, rects in fill.items():
+    area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
+    summary.append(f"{layer}: {len(rects)} fill shapes, {area:.0f} um2")
+    log(summary[-1])
+if not fill["Metal1"]:
+    sys.exit("no fill placed on Metal1")
+
+with open(plan_path, "w") as handle:
+    json.dump({"wires": wires, "vias": vias, "fill": fill, "summary": summary}, handle)
+log(f"wrote {plan_path}: {sum(len(v) for v in wires.values())} wires, {sum(len(v) for v in vias.values())} vias")

@@ -35,6 +35,18 @@ own check passing and every figure equal to run final-15's, and run
 release-4, `make release` on its database (`runs/release-4.rst`), passed
 every release bar at make's thread count.
 
+Release 1.1, a metal-only change on release 1.0's database for the kit's
+metal density rules, is in work and not signed off (section 15 of the
+specification). Run density-2 (`runs/density-2.rst`) measured why fill
+alone leaves the lowest windows below the minimums: the signal wiring
+between the SRAM banks leaves most free area in gaps too narrow for a
+filler. The `density` stage (`make density`) draws VDD and VSS wires on
+the free routing tracks of Metal2 to Metal5, ties each down by a via, and
+fills the rest by the kit's filler rules. Its sign-off configuration is
+`signoff/beamformer_density.toml`, with a `[frozen]` table against release
+1.0's database and the density deck. Neither has given a result yet,
+and `make signoff` does not run them yet.
+
 The outline (core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm,
 width 1.5 times the height) is derived in section 13.3 of the specification
 and held by the locked limits. The RTL was frozen at commit `ba895fa` and
@@ -72,6 +84,7 @@ below. Runs are recorded in `runs/runs.rst`, and sign-off's figures in
 | DRC | no marker | 0 markers, the kit's main rules | final-15 | met |
 | LVS | every pin on its net | pass | final-15 | met |
 | Idle standard-cell power | at most 15% of full load | 6.5% (14.12 of 216.29 mW, `make power-idle`) | final-15 | met |
+| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2) | density-1 | missed, release 1.1 in work |
 | Cell count | about 32,000 (requirement's estimate) | 65,075 logic cells | final-15 | missed, planned size corrected to the measurement |
 
 The SRAM clock lead was closed at the fourth attempt (`runs/lead-4.rst`):
@@ -94,14 +107,16 @@ The open items and known weaknesses:
 - The drc check runs the kit's main rules and leaves its extra rule sets
   out (`decks.extra_rules = false` in `signoff/beamformer.toml`), and
   checks no density. The SRAMs are black boxes to DRC and LVS.
-- Metal density is short of the kit's minimums. The kit's density deck,
+- Metal density is short of the kit's minimums (release 1.1 in work). The kit's density deck,
   run outside sign-off on run final-16's GDS with its fill, gives Metal1
   to Metal5 29.1%, 20.5%, 23.3%, 25.9% and 26.7% against a global minimum
   of 35%, and 67 windows of 800 µm on Metal2 to Metal5 below 25%, the
   lowest at 12.1% on Metal2 over the middle band. Fill at the kit's
   minimum clearance, tried on a copy, still left Metal2 to Metal4 below
-  35% and 27 windows below 25% (`runs/density-1.rst`), so the remedy is
-  metal that the design adds, which was not tried.
+  35% and 27 windows below 25% (`runs/density-1.rst`). Run density-2
+  shows that the best packed fill stops just under 25% in the lowest
+  Metal2 and Metal3 windows, so release 1.1 adds supply metal on the free
+  tracks as well.
 - The strict antenna deck, which signoff does not run, marks two nets of
   the GDS of runs final-15 and final-16 at cumulative ratios of 205.9 and
   201.6 against the limit of 200 (an echo SRAM 5 input and one
@@ -152,7 +167,7 @@ regenerates the IR-drop feed points in `signoff/beamformer.sources.toml`.
 
 Required tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml`
+- `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml` (release 1.0) and `signoff/beamformer_density.toml` (release 1.1)
 - OpenROAD with its Python, and the IHP SG13G2 platform files of OpenROAD-flow-scripts in `$FLOW_HOME`
 - Yosys with `read_slang`, Verilator 5 and Icarus Verilog
 - KLayout with its Python module (`$PYTHON_EXE`) for the layout stream
