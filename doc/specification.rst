@@ -751,7 +751,7 @@ a second run or to the testbench beside it.
 The kit asks for 35% to 60% of Metal1 to Metal5 over the die and at least
 25% of Metal2 to Metal5 in any window of 800 µm. Release 1.0 carries the
 finish stage's fill only, and is short of both (runs density-1 and
-density-2). Release 1.1 closes this as a metal-only change on release
+density-2). Release 1.1 is to close it as a metal-only change on release
 1.0's database, made by the ``density`` stage (``flow/density_plan.py`` on
 the release GDS, ``flow/density_eco.py`` on the release database). No
 cell, pin, net or clock-tree wire changes.
@@ -767,24 +767,28 @@ Item                Rule
 Supply wires        0.2 µm wide on the routing tracks of Metal2 to Metal5
                     (Metal2 and Metal4 upright at 0.48 µm, Metal3 and Metal5
                     across at 0.42 µm), at least 1.0 µm long
-Clearance           0.28 µm from all other metal, 1.0 µm beyond the SRAM
-                    boxes, and inside the core
-Nets                VDD on even tracks and VSS on odd ones, or the other net
-                    where only that one can be tied
-Ties                each wire tied by at least one via: Metal2 to a Metal1
-                    rail, each layer above to a supply wire of its net one
-                    layer below; a wire without a legal tie is left out
+Clearance           0.76 µm (one free track) from all other metal, 1.0 µm
+                    beyond the SRAM boxes, and inside the core
+Nets                one net for each pair of tracks, VDD and VSS in turn, or
+                    the other net where only that one can be tied; the
+                    space between the two wires of a pair is drawn too
+Ties                a via down to a Metal1 rail (Metal2) or to a supply wire
+                    of the net one layer below, else up to one on the layer
+                    above, one tie every 10 µm; a wire with no tie is left
+                    out
 Cuts                ``Via1_XY``, ``Via2_YX``, ``Via3_XY``, ``Via4_YX``,
                     0.30 µm from any other cut of their layer
-Fill                5 × 5, 5 × 2, 2 × 5 and 2 × 2 µm shapes on Metal1 to
-                    Metal5, 0.6 µm apart and 0.42 µm from other metal, in
-                    place of the finish stage's fill; none over the SRAMs
-                    below Metal5
+Fill                1 µm to 5 µm shapes on Metal1 to Metal5, 0.42 µm apart
+                    and from other metal, in place of the finish stage's
+                    fill; none over the SRAMs below Metal5
 TopMetal1           unchanged, with its straps, vias and fill
 ==================  ==========================================================
 
-The 0.28 µm clearance is the track pitch less one wire, above the kit's
-0.24 µm spacing for wide metal, so a supply wire never narrows a signal
-track. The supply wires join the grid, which lowers its resistance and adds
-a little decoupling, and gives the extractor a known potential next to the
-signal wires instead of floating metal.
+The fill follows the kit's extra rule deck, which checks a filler width of
+at least 1.0 µm and 0.42 µm of space (MnFil.a1, MnFil.b, MFil.c), as the
+kit's own filler draws it. The supply wires keep one free track from
+signal wires because a supply wire on the next track added 47% to the
+nets' capacitance and 1.15 ns to the worst setup path (run density-3).
+Between two supply wires 0.28 µm is left, the track pitch less one wire,
+above the kit's 0.24 µm spacing for wide metal. The supply wires join the
+grid, so the extractor sees them at a known potential. It ignores fill.

@@ -17,14 +17,18 @@ CUT = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66}
 FILL_DATATYPE = 22
 
 # Drawn supply metal
-# The 0.28 um clearance is the track pitch less a wire, above the kit's
-# 0.24 um wide-metal spacing. Cuts keep 0.30 um, above the 0.29 um that
-# a cut with three close neighbours needs.
+# Supply wires keep one free track, 0.76 um, from other metal, since a
+# supply wire on the next track added 47% to the nets' capacitance and
+# cost 1.15 ns of setup slack. Between supply wires 0.28 um is the track
+# pitch less a wire, above the kit's 0.24 um wide-metal spacing. Cuts
+# keep 0.30 um, above the 0.29 um that a cut with three close
+# neighbours needs.
 WIDTH = 0.20
-CLEARANCE = 0.28
+CLEARANCE = 0.76
 CUT_CLEARANCE = 0.30
 CUT_HALF = 0.095
 MIN_LENGTH = 1.0
+TIE_PITCH = 10.0
 MACRO_MARGIN = 1.0
 GRID = 0.005
 
@@ -45,12 +49,14 @@ PADS = {
 }
 
 # Fill by the kit's filler rules
-# Shapes of 2 um to 5 um, 0.6 um apart and 0.42 um from other metal. The
-# smallest shape is tried at four offsets of its grid.
-FILL_SPACING = 0.6
+# Shapes of 1 um to 5 um, 0.42 um apart and from other metal, as the
+# kit's extra rule deck checks them (MnFil.a1, MnFil.b, MFil.c) and its
+# own filler draws them. The smallest shape is tried at four offsets.
+FILL_SPACING = 0.42
 FILL_CLEARANCE = 0.42
-FILL_SHAPES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0)]
-FILL_ORIGINS = [(0.0, 0.0), (1.3, 0.0), (0.0, 1.3), (1.3, 1.3)]
+FILL_SHAPES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (5.0, 1.0), (1.0, 5.0), (2.0, 1.0), (1.0, 2.0),
+               (1.0, 1.0)]
+FILL_ORIGINS = [(0.0, 0.0), (0.71, 0.0), (0.0, 0.71), (0.71, 0.71)]
 
 started = time.time()
 
@@ -174,12 +180,28 @@ def free_segments(layer, direction, pitch):
 # Supply metal, tied down layer by layer
 # ------------------------------------------------------------------
 # Below Metal2 the ties land on the Metal1 rails; above, on the wires
-# drawn one layer down. A segment with no legal tie is left out.
+# drawn one layer down. A segment with no tie down tries one up to the
+# next layer's wires, and is left out if that fails too.
 rails = sorted((round((y1 + y2) / 2, 3), x1, x2, net) for net, x1, y1, x2, y2 in floor["rails"])
 rail_centers = [rail[0] for rail in rails]
 
 wires = {"VDD": [], "VSS": []}
 vias = {"VDD": [], "VSS": []}
+
+
+# One tie every 10 um along a wire is plenty for metal that carries no
+# current of its own, and keeps the cut count near the design's.
+def add_ties(index, via, net, points):
+    last = None
+    for x, y in sorted(points):
+        if last is not None and abs(x - last[0]) + abs(y - last[1]) < TIE_PITCH:
+            continue
+        if index.clear(x, y):
+            index.add(x, y)
+            vias[net].append([via, x, y])
+            last = (x, y)
+
+
 drawn = {}
 below = None
 summary = []
@@ -190,11 +212,11 @@ for layer, direction, pitch, cut_layer, via in STACK:
     index = cuts[cut_layer]
     placed = {}
     length = 0.0
-    dropped = 0
+    untied = []
 
     for track, pieces in segments.items():
         position = round(track * pitch, 3)
-        preferred = ("VDD", "VSS") if track % 2 == 0 else ("VSS", "VDD")
+        preferred = ("VDD", "VSS") if track // 2 % 2 == 0 else ("VSS", "VDD")
         for low, high in pieces:
             candidates = {"VDD": [], "VSS": []}
             if below is None:
@@ -226,12 +248,9 @@ for layer, direction, pitch, cut_layer, via in STACK:
                     chosen = net
                     break
             if chosen is None:
-                dropped += 1
+                untied.append((track, low, high))
                 continue
-            for x, y in candidates[chosen]:
-                if index.clear(x, y):
-                    index.add(x, y)
-                    vias[chosen].append([via, x, y])
+            add_ties(index, via, chosen, candidates[chosen])
             if direction == "vertical":
                 rect = [layer, position - WIDTH / 2, low, position + WIDTH / 2, high]
             else:
@@ -244,10 +263,65 @@ for layer, direction, pitch, cut_layer, via in STACK:
     for track, spans in placed.items():
         spans.sort()
         crossings[track] = ([span[0] for span in spans], spans)
-    below = (crossings, pitch)
-    drawn[layer] = placed
-    summary.append(f"{layer}: {sum(len(p) for p in placed.values())} segments, {length:.0f} um, {dropped} untied left out")
+    summary.append(f"{layer}: {sum(len(p) for p in placed.values())} segments, {length:.0f} um, {len(untied)} untied")
     log(summary[-1])
+
+    # Tracks go in pairs of one net, and the space between the two wires
+    # of a pair is drawn too where both run side by side. Nothing else can
+    # lie in it, since each wire keeps its clearance.
+    joined = 0.0
+    for track in range(min(placed, default=0) // 2 * 2, max(placed, default=0) + 1, 2):
+        for low_a, high_a, net_a in placed.get(track, ()):
+            for low_b, high_b, net_b in placed.get(track + 1, ()):
+                low, high = max(low_a, low_b), min(high_a, high_b)
+                if net_a != net_b or high - low < MIN_LENGTH:
+                    continue
+                inner = round(track * pitch + WIDTH / 2, 3)
+                outer = round((track + 1) * pitch - WIDTH / 2, 3)
+                rect = [layer, inner, low, outer, high] if direction == "vertical" else [layer, low, inner, high, outer]
+                wires[net_a].append(rect)
+                joined += high - low
+    summary.append(f"{layer}: pairs joined over {joined:.0f} um")
+    log(summary[-1])
+
+    # Segments of the layer below with no tie down try one up, to this
+    # layer's wires
+    if below is not None:
+        lower_layer, lower_direction, lower_pitch, lower_untied = below_untied
+        along_lower = low_y if lower_direction == "vertical" else low_x
+        along_upper = up_x if direction == "horizontal" else up_y
+        tied = 0
+        tied_length = 0.0
+        left = []
+        for track, low, high in lower_untied:
+            position = round(track * lower_pitch, 3)
+            preferred = ("VDD", "VSS") if track // 2 % 2 == 0 else ("VSS", "VDD")
+            candidates = {"VDD": [], "VSS": []}
+            for other in range(int(-(-(low + along_lower) // pitch)), int((high - along_lower) // pitch) + 1):
+                starts, spans = crossings.get(other, ((), ()))
+                found = bisect.bisect_right(starts, position - along_upper) - 1
+                if found >= 0 and position + along_upper <= spans[found][1]:
+                    point = round(other * pitch, 3)
+                    net = spans[found][2]
+                    candidates[net].append((position, point) if lower_direction == "vertical" else (point, position))
+            chosen = next((net for net in preferred if any(index.clear(*p) for p in candidates[net])), None)
+            if chosen is None:
+                left.append((track, low, high))
+                continue
+            add_ties(index, via, chosen, candidates[chosen])
+            if lower_direction == "vertical":
+                rect = [lower_layer, position - WIDTH / 2, low, position + WIDTH / 2, high]
+            else:
+                rect = [lower_layer, low, position - WIDTH / 2, high, position + WIDTH / 2]
+            wires[chosen].append([round(v, 3) if not isinstance(v, str) else v for v in rect])
+            tied += 1
+            tied_length += high - low
+        summary.append(f"{lower_layer}: {tied} more segments tied up to {layer}, {tied_length:.0f} um, {len(left)} left out")
+        log(summary[-1])
+
+    below = (crossings, pitch)
+    below_untied = (layer, direction, pitch, untied)
+    drawn[layer] = placed
 
 # ------------------------------------------------------------------
 # Fill around metal old and new

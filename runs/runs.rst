@@ -83,6 +83,8 @@ final-16    8ea0e55   routed       +0.373    .          +0.043    0         0   
 release-4   final-16  release      +0.373    .          +0.043    0         0    make release, 8 threads, PASS
 density-1   final-16  density      .         .          .         .         .    kit's density deck, 67 windows low
 density-2   final-16  density      .         .          .         .         .    free area and fill reach, low windows
+density-3   07414a7   density      −1.148    .          −0.009    .         .    supply wires on every free track
+density-3b  .         density      −1.231    .          −0.017    .         .    paired tracks, 1 um fill, no window low
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -205,4 +207,6 @@ Run release-4 is ``make release`` on its database at 8 threads
 Run density-1 is the kit's density deck on run final-16's GDS, outside
 sign-off, with a trial of denser fill on a copy (``runs/density-1.rst``). Run
 density-2 measures the free area and the reach of fill in the lowest
-windows of that GDS (``runs/density-2.rst``).
+windows of that GDS (``runs/density-2.rst``). Run density-3 tries
+release 1.1's supply metal and fill on that database in three attempts
+(``runs/density-3.rst``), listed as density-3 to density-3c.

@@ -41,11 +41,15 @@ specification). Run density-2 (`runs/density-2.rst`) measured why fill
 alone leaves the lowest windows below the minimums: the signal wiring
 between the SRAM banks leaves most free area in gaps too narrow for a
 filler. The `density` stage (`make density`) draws VDD and VSS wires on
-the free routing tracks of Metal2 to Metal5, ties each down by a via, and
-fills the rest by the kit's filler rules. Its sign-off configuration is
-`signoff/beamformer_density.toml`, with a `[frozen]` table against release
-1.0's database and the density deck. Neither has given a result yet,
-and `make signoff` does not run them yet.
+free routing tracks of Metal2 to Metal5, ties each by a via, and fills the
+rest by the kit's filler rules. Run density-3 (`runs/density-3.rst`)
+applied it by hand to run final-16's database. Supply wires on every free
+track lift every 800 µm window above 25% and Metal1 to Metal4 above 35%,
+but they add 47% to the nets' capacitance and leave setup at −1.148 ns,
+so the stage now keeps them one track from signal wires. Its sign-off
+configuration is `signoff/beamformer_density.toml`, with a `[frozen]`
+table against release 1.0's database and the density deck. `make signoff`
+does not run the stage yet.
 
 The outline (core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm,
 width 1.5 times the height) is derived in section 13.3 of the specification
@@ -84,7 +88,7 @@ below. Runs are recorded in `runs/runs.rst`, and sign-off's figures in
 | DRC | no marker | 0 markers, the kit's main rules | final-15 | met |
 | LVS | every pin on its net | pass | final-15 | met |
 | Idle standard-cell power | at most 15% of full load | 6.5% (14.12 of 216.29 mW, `make power-idle`) | final-15 | met |
-| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2) | density-1 | missed, release 1.1 in work |
+| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | release 1.0: 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2). Release 1.1 attempt 2: 37.6%, 43.6%, 55.3%, 54.4%, 60.9%; no window below 25%; setup −1.231 ns | density-1, density-3 | missed, release 1.1 in work |
 | Cell count | about 32,000 (requirement's estimate) | 65,075 logic cells | final-15 | missed, planned size corrected to the measurement |
 
 The SRAM clock lead was closed at the fourth attempt (`runs/lead-4.rst`):
