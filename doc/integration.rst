@@ -340,8 +340,10 @@ the chip:
   Metal5 and left 27 windows below 25%, the lowest at 15.9%. The kit
   allows no waiver, and the chip's fill cannot reach inside the block, so
   release 1.1 adds supply metal on the free tracks and fill by the kit's
-  filler rules inside the block (section 15 of the specification). Release
-  1.1 is not signed off yet.
+  filler rules inside the block (section 15 of the specification). Its
+  best attempt that keeps timing (run density-3) still leaves Metal2 and
+  Metal3 at 31.7% and 32.1% and six windows below 25%, the lowest at
+  21.5%, and release 1.1 is not signed off yet.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out. It
   runs the main rules only.
 - The inside of the SRAM macros, which DRC and LVS treat as the kit's black

@@ -85,6 +85,7 @@ density-1   final-16  density      .         .          .         .         .   
 density-2   final-16  density      .         .          .         .         .    free area and fill reach, low windows
 density-3   07414a7   density      −1.148    .          −0.009    .         .    supply wires on every free track
 density-3b  .         density      −1.231    .          −0.017    .         .    paired tracks, 1 um fill, no window low
+density-3c  ec8dacd   density      +0.250    .          +0.056    .         .    one free track, 6 windows low, 21.5%
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×

@@ -45,8 +45,11 @@ free routing tracks of Metal2 to Metal5, ties each by a via, and fills the
 rest by the kit's filler rules. Run density-3 (`runs/density-3.rst`)
 applied it by hand to run final-16's database. Supply wires on every free
 track lift every 800 µm window above 25% and Metal1 to Metal4 above 35%,
-but they add 47% to the nets' capacitance and leave setup at −1.148 ns,
-so the stage now keeps them one track from signal wires. Its sign-off
+but they add 47% to the nets' capacitance and leave setup at −1.148 ns.
+Kept one track from signal wires, as the stage now draws them, they pass
+every timing check run (setup +0.250 ns, hold +0.056 ns) but leave Metal2
+and Metal3 at 31.7% and 32.1% and six windows over the middle band below
+25%, the lowest at 21.5%. Its sign-off
 configuration is `signoff/beamformer_density.toml`, with a `[frozen]`
 table against release 1.0's database and the density deck. `make signoff`
 does not run the stage yet.
@@ -88,7 +91,7 @@ below. Runs are recorded in `runs/runs.rst`, and sign-off's figures in
 | DRC | no marker | 0 markers, the kit's main rules | final-15 | met |
 | LVS | every pin on its net | pass | final-15 | met |
 | Idle standard-cell power | at most 15% of full load | 6.5% (14.12 of 216.29 mW, `make power-idle`) | final-15 | met |
-| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | release 1.0: 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2). Release 1.1 attempt 2: 37.6%, 43.6%, 55.3%, 54.4%, 60.9%; no window below 25%; setup −1.231 ns | density-1, density-3 | missed, release 1.1 in work |
+| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | release 1.0: 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2). Release 1.1 attempt 3: 37.6%, 31.7%, 32.1%, 40.8%, 41.0%; 6 windows below 25%, lowest 21.5% (Metal2), with timing met | density-1, density-3 | missed, release 1.1 in work |
 | Cell count | about 32,000 (requirement's estimate) | 65,075 logic cells | final-15 | missed, planned size corrected to the measurement |
 
 The SRAM clock lead was closed at the fourth attempt (`runs/lead-4.rst`):
