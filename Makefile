@@ -11,6 +11,14 @@ BUILD    := build/$(DESIGN)
 LOGS     := $(BUILD)/logs
 REPORTS  := $(BUILD)/reports
 SIGS     := $(BUILD)/signatures
+DENSITY  := $(BUILD)/density
+
+# Release 1.1 is handed off, so the views and the checks of a final
+# database read its folder unless FINAL names another
+FINAL         ?= $(DENSITY)
+FINAL_LOGS    := $(FINAL)/logs
+FINAL_REPORTS := $(FINAL)/reports
+FINAL_SIGS    := $(FINAL)/signatures
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # ------------------------------------------------------------------
@@ -28,10 +36,10 @@ export BUILD_DIR  := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 export CELL_LIB_SLOW SRAM_LIB_SLOW LEF_FILES LIB_FILES FAST_LIB_FILES RC_FILE RCX_RULES RTL_FILES RTL_INCLUDES
 
-.PHONY: all synth floorplan global-place place groute route eco finish gds check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture density density-check reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff release clean FORCE
+.PHONY: all synth floorplan global-place place groute route eco finish gds density check-floorplan check-floorplan-bad check-shift ci-flow ci cts clock-report clock-report-cts clock-report-bad scan scan-shift scan-shift-bad picture reset-check reset-check-bad power-idle power-idle-bad power-sources power-sources-bad signoff release clean FORCE
 all: groute
 
-$(LOGS) $(REPORTS) $(SIGS):
+$(sort $(LOGS) $(REPORTS) $(SIGS) $(FINAL_LOGS) $(FINAL_REPORTS) $(FINAL_SIGS)):
 	mkdir -p $@
 
 # ------------------------------------------------------------------
@@ -178,15 +186,16 @@ $(BUILD)/final.gds: $(SIGS)/gds.sig | $(LOGS)
 # tracks of Metal2 to Metal5, tied down to the Metal1 rails, and fill
 # by the kit's filler rules take the place of the release fill. The
 # folder holds the changed layout with the release's netlist.
-DENSITY        := $(BUILD)/density
-DENSITY_INPUTS  = $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v flow/density_plan.py flow/density_eco.py
+DENSITY_INPUTS        = $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v flow/density_plan.py flow/density_eco.py
+DENSITY_TIMING_INPUTS = $(DENSITY)/final.odb flow/density_timing.tcl flow/extract.tcl flow/checked_read.tcl flow/open.tcl \
+                        flow/settings.tcl $(SDC_FUNC) $(RC_FILE) $(RCX_RULES)
 
 $(SIGS)/density.sig: $(BUILD)/final.gds FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(DENSITY_INPUTS)
 
-density: $(DENSITY)/final.gds
+density: $(DENSITY)/final.gds $(DENSITY)/final.spef
 $(DENSITY)/final.odb $(DENSITY)/final.def &: $(SIGS)/density.sig | $(LOGS)
-	mkdir -p $(DENSITY)
+	mkdir -p $(DENSITY)/reports
 	cp $(BUILD)/synth.v $(DENSITY)/synth.v
 	openroad -python -exit -no_init flow/density_eco.py export $(BUILD)/final.odb $(DENSITY)/plan_input.json \
 	    2>&1 | tee $(LOGS)/density.log
@@ -194,6 +203,14 @@ $(DENSITY)/final.odb $(DENSITY)/final.def &: $(SIGS)/density.sig | $(LOGS)
 	    2>&1 | tee -a $(LOGS)/density.log
 	openroad -python -exit -no_init flow/density_eco.py apply $(BUILD)/final.odb $(DENSITY)/plan.json $(DENSITY)/final.odb \
 	    2>&1 | tee -a $(LOGS)/density.log
+
+# Extraction with the supply metal, and routed timing
+$(SIGS)/density_timing.sig: $(DENSITY)/final.odb FORCE | $(SIGS)
+	@$(PYTHON) flow/signature.py $@ $(DENSITY_TIMING_INPUTS)
+
+$(DENSITY)/final.spef $(DENSITY)/final.slow.spef $(DENSITY)/final.fast.spef &: $(SIGS)/density_timing.sig | $(LOGS)
+	INPUT=$(DENSITY)/final.odb SDC=$(SDC_FUNC) REPORT_DIR=$(DENSITY)/reports $(OPENROAD) flow/density_timing.tcl 2>&1 \
+	    | tee $(LOGS)/density_timing.log
 
 $(SIGS)/density_gds.sig: $(DENSITY)/final.def FORCE | $(SIGS)
 	@$(PYTHON) flow/signature.py $@ $(DENSITY)/final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES) $(LEF_FILES)
@@ -211,22 +228,22 @@ $(BUILD)/scan.odb $(BUILD)/scan.v &: $(SIGS)/scan.sig | $(LOGS) $(REPORTS)
 # Checks
 # ------------------------------------------------------------------
 # Shift through every chain of the hand-off netlist
-scan-shift: $(BUILD)/views/$(DESIGN).v | $(LOGS)
-	$(PYTHON) tests/scan_shift.py $< $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift 2>&1 \
-	    | tee $(LOGS)/scan_shift.log
+scan-shift: $(FINAL)/views/$(DESIGN).v | $(FINAL_LOGS)
+	$(PYTHON) tests/scan_shift.py $< $(REPORTS)/scan_chains.txt $(FINAL)/scan_shift 2>&1 \
+	    | tee $(FINAL_LOGS)/scan_shift.log
 
 # The shift must fail on a netlist with one chain cut
-scan-shift-bad: $(BUILD)/views/$(DESIGN).v | $(LOGS)
-	sed -f tests/cases/scan/cut_chain.sed $< > $(BUILD)/scan_cut.v
-	if cmp -s $< $(BUILD)/scan_cut.v; then echo "cut_chain.sed changed nothing"; exit 1; fi
-	if $(PYTHON) tests/scan_shift.py $(BUILD)/scan_cut.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_shift_bad \
-	    > $(LOGS)/scan_shift_bad.log 2>&1; then echo "scan_shift.py passed a cut chain"; exit 1; fi
-	grep "^FAIL scan_shift: chain" $(LOGS)/scan_shift_bad.log
+scan-shift-bad: $(FINAL)/views/$(DESIGN).v | $(FINAL_LOGS)
+	sed -f tests/cases/scan/cut_chain.sed $< > $(FINAL)/scan_cut.v
+	if cmp -s $< $(FINAL)/scan_cut.v; then echo "cut_chain.sed changed nothing"; exit 1; fi
+	if $(PYTHON) tests/scan_shift.py $(FINAL)/scan_cut.v $(REPORTS)/scan_chains.txt $(FINAL)/scan_shift_bad \
+	    > $(FINAL_LOGS)/scan_shift_bad.log 2>&1; then echo "scan_shift.py passed a cut chain"; exit 1; fi
+	grep "^FAIL scan_shift: chain" $(FINAL_LOGS)/scan_shift_bad.log
 
 # Latency and skew on the routed database, extracted at the slow corner
-clock-report: $(BUILD)/final.odb | $(LOGS) $(REPORTS)
-	INPUT=$< SPEF=$(BUILD)/final.slow.spef SDC=$(SDC_FUNC) $(OPENROAD) flow/clock_report.tcl 2>&1 \
-	    | tee $(LOGS)/clock_report.log
+clock-report: $(FINAL)/final.odb $(FINAL)/final.slow.spef | $(FINAL_LOGS) $(FINAL_REPORTS)
+	INPUT=$< SPEF=$(FINAL)/final.slow.spef SDC=$(SDC_FUNC) REPORT_DIR=$(FINAL_REPORTS) $(OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(FINAL_LOGS)/clock_report.log
 
 # The same on the database after the tree, with placement estimates
 clock-report-cts: $(BUILD)/cts.odb | $(LOGS) $(REPORTS)
@@ -286,16 +303,17 @@ power-sources-bad: $(BUILD)/floorplan.odb | $(LOGS)
 	grep "has no TopMetal1 straps" $(LOGS)/power_sources_bad.log
 
 # Idle against full-load standard-cell power on the final database
-power-idle: $(BUILD)/final.odb $(BUILD)/final.spef
-	$(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef --threads $(THREADS)
+power-idle: $(FINAL)/final.odb $(FINAL)/final.spef
+	$(PYTHON) tests/idle_power.py --database $(FINAL)/final.odb --spef $(FINAL)/final.spef --threads $(THREADS) \
+	    --out $(FINAL)/power
 
 # The check must reject an idle window moved into the firing.
-power-idle-bad: $(BUILD)/final.odb $(BUILD)/final.spef
-	mkdir -p build/power
-	if $(PYTHON) tests/idle_power.py --database $(BUILD)/final.odb --spef $(BUILD)/final.spef --threads $(THREADS) \
-	    --windows tests/cases/power/idle_in_firing.txt --out build/power/bad > build/power/bad.log 2>&1; then \
+power-idle-bad: $(FINAL)/final.odb $(FINAL)/final.spef
+	mkdir -p $(FINAL)/power
+	if $(PYTHON) tests/idle_power.py --database $(FINAL)/final.odb --spef $(FINAL)/final.spef --threads $(THREADS) \
+	    --windows tests/cases/power/idle_in_firing.txt --out $(FINAL)/power/bad > $(FINAL)/power/bad.log 2>&1; then \
 	    echo "idle_power.py passed an idle window inside the firing"; exit 1; fi
-	grep "^FAIL ratio" build/power/bad.log
+	grep "^FAIL ratio" $(FINAL)/power/bad.log
 
 # Routed block coloured by unit, for the README
 picture: $(BUILD)/final.odb
@@ -308,24 +326,43 @@ ci:
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Every stage to GDS and the views, every own check and its bad-input
-# twin, then the sign-off command. A failing check does not stop the
-# others, and the target fails at the end if any did.
-OWN_CHECKS := check-floorplan check-floorplan-bad check-shift scan-shift scan-shift-bad reset-check reset-check-bad \
-              clock-report clock-report-bad power-idle power-idle-bad power-sources-bad views-bad vectors vectors-bad
+# Every stage to GDS, the density change, and for each of releases 1.0
+# and 1.1 the views, every own check of a final database and the sign-off
+# command. Release 1.0's sign-off runs while the density change is built.
+# A failing check does not stop the others, and the target fails at the
+# end if any did.
+OWN_CHECKS   := check-floorplan check-floorplan-bad check-shift reset-check reset-check-bad clock-report-bad \
+                power-sources-bad vectors vectors-bad
+FINAL_CHECKS := views clock-report power-idle power-idle-bad views-bad scan-shift scan-shift-bad
 
-signoff: gds views | $(LOGS)
+final_checks = mkdir -p $1/logs; \
+    for check in $(FINAL_CHECKS); do \
+        if $(MAKE) --no-print-directory FINAL=$1 $$check > $1/logs/signoff_$$check.log 2>&1; then echo "$1 $$check: pass"; \
+        else echo "$1 $$check: FAIL"; failed="$$failed $1:$$check"; fi; \
+    done
+
+signoff: gds | $(LOGS)
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(LOGS)/signoff_$$check.log 2>&1; then echo "$$check: pass"; \
 	    else echo "$$check: FAIL"; failed="$$failed $$check"; fi; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --record || failed="$$failed signoff"; \
+	$(call final_checks,$(BUILD)); \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --record > $(LOGS)/signoff_release.log 2>&1 & \
+	release_run=$$!; \
+	if $(MAKE) --no-print-directory density > $(LOGS)/signoff_density.log 2>&1; then echo "density: pass"; \
+	else echo "density: FAIL"; failed="$$failed density"; fi; \
+	$(call final_checks,$(DENSITY)); \
+	wait $$release_run || failed="$$failed signoff"; \
+	cat $(LOGS)/signoff_release.log; \
+	signoff run signoff/$(DESIGN)_density.toml -D build=$(DENSITY) -D release=$(BUILD) -j $(THREADS) --record \
+	    || failed="$$failed signoff-density"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Release bars on the final database, with its own output folder because
 # a run empties the one that it writes
-release: gds views
+release: gds
+	$(MAKE) --no-print-directory FINAL=$(BUILD) views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --release --out $(BUILD)/signoff_release
 
 include flow/views.mk

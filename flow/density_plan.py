@@ -189,6 +189,15 @@ wires = {"VDD": [], "VSS": []}
 vias = {"VDD": [], "VSS": []}
 
 
+# Supply wire along a track, as [layer, x1, y1, x2, y2]
+def track_wire(layer, direction, position, low, high):
+    if direction == "vertical":
+        rect = [layer, position - WIDTH / 2, low, position + WIDTH / 2, high]
+    else:
+        rect = [layer, low, position - WIDTH / 2, high, position + WIDTH / 2]
+    return [round(v, 3) if not isinstance(v, str) else v for v in rect]
+
+
 # One tie every 10 um along a wire is plenty for metal that carries no
 # current of its own, and keeps the cut count near the design's.
 def add_ties(index, via, net, points):
@@ -251,11 +260,7 @@ for layer, direction, pitch, cut_layer, via in STACK:
                 untied.append((track, low, high))
                 continue
             add_ties(index, via, chosen, candidates[chosen])
-            if direction == "vertical":
-                rect = [layer, position - WIDTH / 2, low, position + WIDTH / 2, high]
-            else:
-                rect = [layer, low, position - WIDTH / 2, high, position + WIDTH / 2]
-            wires[chosen].append([round(v, 3) if not isinstance(v, str) else v for v in rect])
+            wires[chosen].append(track_wire(layer, direction, position, low, high))
             placed.setdefault(track, []).append((low, high, chosen))
             length += high - low
 
@@ -309,11 +314,7 @@ for layer, direction, pitch, cut_layer, via in STACK:
                 left.append((track, low, high))
                 continue
             add_ties(index, via, chosen, candidates[chosen])
-            if lower_direction == "vertical":
-                rect = [lower_layer, position - WIDTH / 2, low, position + WIDTH / 2, high]
-            else:
-                rect = [lower_layer, low, position - WIDTH / 2, high, position + WIDTH / 2]
-            wires[chosen].append([round(v, 3) if not isinstance(v, str) else v for v in rect])
+            wires[chosen].append(track_wire(lower_layer, lower_direction, position, low, high))
             tied += 1
             tied_length += high - low
         summary.append(f"{lower_layer}: {tied} more segments tied up to {layer}, {tied_length:.0f} um, {len(left)} left out")
