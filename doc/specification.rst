@@ -751,7 +751,7 @@ a second run or to the testbench beside it.
 The kit asks for 35% to 60% of Metal1 to Metal5 over the die and at least
 25% of Metal2 to Metal5 in any window of 800 µm. Release 1.0 carries the
 finish stage's fill only, and is short of both (runs density-1 and
-density-2). Release 1.1 is to close it as a metal-only change on release
+density-2). Release 1.1 raises it as a metal-only change on release
 1.0's database, made by the ``density`` stage (``flow/density_plan.py`` on
 the release GDS, ``flow/density_eco.py`` on the release database). No
 cell, pin, net or clock-tree wire changes.
@@ -770,8 +770,10 @@ Supply wires        0.2 µm wide on the routing tracks of Metal2 to Metal5
 Clearance           0.76 µm (one free track) from all other metal, 1.0 µm
                     beyond the SRAM boxes, and inside the core
 Nets                one net for each pair of tracks, VDD and VSS in turn, or
-                    the other net where only that one can be tied; the
-                    space between the two wires of a pair is drawn too
+                    the other net where only that one can be tied
+Joins               on Metal2 and Metal4, the space between the two wires
+                    of a pair is drawn too, ending at a pad of the via
+                    above or 0.21 µm short of it
 Ties                a via down to a Metal1 rail (Metal2) or to a supply wire
                     of the net one layer below, else up to one on the layer
                     above, one tie every 10 µm; a wire with no tie is left
@@ -789,6 +791,11 @@ at least 1.0 µm and 0.42 µm of space (MnFil.a1, MnFil.b, MFil.c), as the
 kit's own filler draws it. The supply wires keep one free track from
 signal wires because a supply wire on the next track added 47% to the
 nets' capacitance and 1.15 ns to the worst setup path (run density-3).
-Between two supply wires 0.28 µm is left, the track pitch less one wire,
-above the kit's 0.24 µm spacing for wide metal. The supply wires join the
-grid, so the extractor sees them at a known potential. It ignores fill.
+A joined pair is over 0.39 µm wide and needs 0.24 µm to the next wire
+(Mn.e). The 0.28 µm gap between tracks of Metal2 and Metal4 allows it,
+and the 0.22 µm gap of Metal3 and Metal5 does not, so pairs on those two
+layers stay apart. The pads of ``Via2_YX`` and ``Via4_YX`` stand 0.005 µm
+out from a Metal2 or Metal4 wire, and a join that ends closer than
+0.21 µm to such a pad leaves a notch under the minimum space (Mn.b). The
+supply wires join the grid, so the extractor sees them at a known
+potential. It ignores fill.

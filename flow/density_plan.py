@@ -19,10 +19,8 @@ FILL_DATATYPE = 22
 # Drawn supply metal
 # Supply wires keep one free track, 0.76 um, from other metal, since a
 # supply wire on the next track added 47% to the nets' capacitance and
-# cost 1.15 ns of setup slack. Between supply wires 0.28 um is the track
-# pitch less a wire, above the kit's 0.24 um wide-metal spacing. Cuts
-# keep 0.30 um, above the 0.29 um that a cut with three close
-# neighbours needs.
+# cost 1.15 ns of setup slack. Cuts keep 0.30 um, above the 0.29 um that
+# a cut with three close neighbours needs.
 WIDTH = 0.20
 CLEARANCE = 0.76
 CUT_CLEARANCE = 0.30
@@ -271,24 +269,6 @@ for layer, direction, pitch, cut_layer, via in STACK:
     summary.append(f"{layer}: {sum(len(p) for p in placed.values())} segments, {length:.0f} um, {len(untied)} untied")
     log(summary[-1])
 
-    # Tracks go in pairs of one net, and the space between the two wires
-    # of a pair is drawn too where both run side by side. Nothing else can
-    # lie in it, since each wire keeps its clearance.
-    joined = 0.0
-    for track in range(min(placed, default=0) // 2 * 2, max(placed, default=0) + 1, 2):
-        for low_a, high_a, net_a in placed.get(track, ()):
-            for low_b, high_b, net_b in placed.get(track + 1, ()):
-                low, high = max(low_a, low_b), min(high_a, high_b)
-                if net_a != net_b or high - low < MIN_LENGTH:
-                    continue
-                inner = round(track * pitch + WIDTH / 2, 3)
-                outer = round((track + 1) * pitch - WIDTH / 2, 3)
-                rect = [layer, inner, low, outer, high] if direction == "vertical" else [layer, low, inner, high, outer]
-                wires[net_a].append(rect)
-                joined += high - low
-    summary.append(f"{layer}: pairs joined over {joined:.0f} um")
-    log(summary[-1])
-
     # Segments of the layer below with no tie down try one up, to this
     # layer's wires
     if below is not None:
@@ -323,6 +303,77 @@ for layer, direction, pitch, cut_layer, via in STACK:
     below = (crossings, pitch)
     below_untied = (layer, direction, pitch, untied)
     drawn[layer] = placed
+
+# ------------------------------------------------------------------
+# Pairs joined
+# ------------------------------------------------------------------
+# Tracks go in pairs of one net, and the space between the two wires of
+# a pair is drawn too where both run side by side. A joined pair is wide
+# metal, which needs 0.24 um to the next track (Mn.e). The 0.28 um gap
+# of Metal2 and Metal4 allows that, and the 0.22 um gap of Metal3 and
+# Metal5 does not, so only the first two are joined.
+# The pads of the via above stand 0.005 um out from a wire. A join ends
+# at a pad or 0.21 um short of it, since a smaller gap between the two
+# is a notch under the minimum space (Mn.b).
+JOINS = {"Metal2": "Via2", "Metal4": "Via4"}
+NOTCH = 0.21
+
+
+# Gaps are compared 1 nm short of the limit, so that a join moved onto
+# the grid is not taken as too close again.
+def clear_of_pads(low, high, pads):
+    moved = True
+    while moved and high - low >= MIN_LENGTH:
+        moved = False
+        for pad_low, pad_high in pads:
+            if 0.001 < low - pad_high < NOTCH - 0.001:
+                low = snap_in(pad_high + NOTCH, high)[0]
+                moved = True
+            elif 0.001 < pad_low - high < NOTCH - 0.001:
+                high = snap_in(low, pad_low - NOTCH)[1]
+                moved = True
+    return low, high
+
+
+for layer, cut_above in JOINS.items():
+    direction, pitch = next((d, p) for name, d, p, _, _ in STACK if name == layer)
+    pads = {}
+    for net in vias:
+        for via, x, y in vias[net]:
+            if via.split("_")[0] != cut_above:
+                continue
+            (low_x, low_y), _ = PADS[via]
+            cross, along, half = (x, y, low_y) if direction == "vertical" else (y, x, low_x)
+            pads.setdefault(round(cross / pitch), []).append((round(along - half, 3), round(along + half, 3)))
+    for track in pads:
+        pads[track].sort()
+
+    placed = drawn[layer]
+    joined = 0.0
+    shortened = 0
+    for track in range(min(placed, default=0) // 2 * 2, max(placed, default=0) + 1, 2):
+        near = sorted(pads.get(track, []) + pads.get(track + 1, []))
+        starts = [pad[0] for pad in near]
+        for low_a, high_a, net_a in placed.get(track, ()):
+            for low_b, high_b, net_b in placed.get(track + 1, ()):
+                low, high = max(low_a, low_b), min(high_a, high_b)
+                if net_a != net_b or high - low < MIN_LENGTH:
+                    continue
+                first = bisect.bisect_left(starts, low - 1.0)
+                last = bisect.bisect_right(starts, high + 1.0)
+                cleared = clear_of_pads(low, high, near[first:last])
+                if cleared != (low, high):
+                    shortened += 1
+                low, high = cleared
+                if high - low < MIN_LENGTH:
+                    continue
+                inner = round(track * pitch + WIDTH / 2, 3)
+                outer = round((track + 1) * pitch - WIDTH / 2, 3)
+                rect = [layer, inner, low, outer, high] if direction == "vertical" else [layer, low, inner, high, outer]
+                wires[net_a].append(rect)
+                joined += high - low
+    summary.append(f"{layer}: pairs joined over {joined:.0f} um, {shortened} joins shortened at a pad")
+    log(summary[-1])
 
 # ------------------------------------------------------------------
 # Fill around metal old and new
