@@ -8,9 +8,11 @@ Run density-4: DRC of the Density Change
 
 Run density-4 checks run density-3's attempt 3 against the kit's main DRC
 deck, which no attempt of run density-3 had run, and repairs the planner
-for what it found, on 2026-12-24. The main rules were run by ``signoff
-run`` with ``--only drc`` and an output folder of its own, on the scratch
-copy of attempt 3.
+for what it found, on 2026-12-24. The main rules ran on the scratch copy
+of attempt 3 inside ``signoff run signoff/beamformer_extra_rules.toml
+--only drc`` with an output folder of its own. That run was stopped once
+the main rules' back-end part had written its marker file and before the
+extra rule sets had finished, and the marker file was read.
 
 The deck marked 59,612 places in attempt 3's layout, in five rules, as
 listed below.
