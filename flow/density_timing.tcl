@@ -13,7 +13,8 @@ set_propagated_clock [all_clocks]
 # Extraction and timing at the slow corner
 # ------------------------------------------------------------------
 # The supply metal is extracted with the signal wires. OpenRCX reads no
-# fill, so the fill shapes add nothing here (see run density-3).
+# fill, so the fill shapes add nothing here (see run density-3). The
+# steps repeat the finish stage's, whose script stays as released.
 define_process_corner -ext_model_index 0 X
 extract_corners $final.spef slow
 scaled_copy $final.spef fast
