@@ -15,16 +15,20 @@ south-west corner, and it holds eight RM_IHPSG13_1P_256x64_c2_bm_bist macros.
 The core runs at 133 MHz on ``clk`` and the AHB-Lite slave at 50 MHz on
 ``hclk``. Signals use Metal1 to Metal5, the supply pins lie on TopMetal1, and
 TopMetal2 is left to the chip. Function, ports and registers are given in the
-specification and the interface description. Unless stated otherwise, the
-figures below are taken from run final-15, the clean rebuild at commit
-``db4ce7b`` that signed off release 1.0. The pin positions and the chip straps are set by the flow's
+specification and the interface description. The hand-off is release 1.1,
+release 1.0's layout with supply metal and fill added on Metal1 to Metal5
+for the kit's density rules (specification, section 15). Unless stated
+otherwise, the figures below are release 1.1's, from run final-17, the
+clean rebuild at commit ``aaab870``. The pin positions and the chip straps are set by the flow's
 settings and have not changed since run final-9.
 
 2 Views
 =======
 
-``make views`` builds the hand-off views from the final database into
-``build/beamformer/views/`` and loads each one as its user will. The build
+``make views`` builds the hand-off views from release 1.1's database into
+``build/beamformer/density/views/`` and loads each one as its user will
+(``make views FINAL=build/beamformer`` builds release 1.0's into
+``build/beamformer/views/``). The build
 stops on any error or warning of a reader and on any object that a view names
 and the netlist or database lacks. The views and their loading checks are
 listed below.
@@ -79,12 +83,12 @@ listed below.
 =====  =================  ===========  ==========
 Mode   Corner             Setup (ns)   Hold (ns)
 =====  =================  ===========  ==========
-func   slow_1p08V_125C    +0.277       +0.121
-func   typ_1p20V_25C      +1.712       +0.087
-func   fast_1p32V_m40C    +2.522       +0.013
-shift  slow_1p08V_125C    +24.162      +0.121
-shift  typ_1p20V_25C      +25.900      +0.087
-shift  fast_1p32V_m40C    +26.861      +0.013
+func   slow_1p08V_125C    +0.033       +0.125
+func   typ_1p20V_25C      +1.683       +0.093
+func   fast_1p32V_m40C    +2.545       +0.027
+shift  slow_1p08V_125C    +23.995      +0.125
+shift  typ_1p20V_25C      +25.818      +0.093
+shift  fast_1p32V_m40C    +26.848      +0.027
 =====  =================  ===========  ==========
 
 3 Pins
@@ -175,12 +179,12 @@ feed points.
 =====  ======================  =================
 Rail   Block drop, sign-off    Left for the chip
 =====  ======================  =================
-VDD    0.16% (1.91 mV)         2.84%
-VSS    0.16% (1.90 mV)         2.84%
+VDD    0.14% (1.63 mV)         2.86%
+VSS    0.14% (1.69 mV)         2.86%
 =====  ======================  =================
 
-The sign-off analysis of run final-15 takes the power of the full-load
-window of the workload run (197.79 mW at the typical corner), so the chip
+The sign-off analysis of run final-17 takes the power of the full-load
+window of the workload run (199.76 mW at the typical corner), so the chip
 can budget its grid against these figures.
 
 5 Clocks
@@ -201,18 +205,18 @@ set in the specification, section 11, so that the block balances with the
 deserializer and detector. The insertion delay from each clock pin to the
 flip-flops is listed below. It is the mean of early and late arrival with the
 corner's Liberty views and SPEF, measured by ``flow/clock_report.tcl`` on the
-final database of run final-15 (for the typical corner, with the typical
-views and SPEF read in place of the slow ones).
+release 1.1 database of run final-17 (for the typical corner, with the
+typical views and SPEF read in place of the slow ones, outside ``make``).
 
 =================  =====  ==========  ===========  ==========  ===============
 Corner             Clock  Min (ns)    Mean (ns)    Max (ns)    SRAM pins (ns)
 =================  =====  ==========  ===========  ==========  ===============
-slow_1p08V_125C    clk    1.807       2.307        2.588       0.918 to 1.267
-typ_1p20V_25C      clk    1.146       1.458        1.686       0.628 to 0.847
-fast_1p32V_m40C    clk    0.767       0.973        1.169       0.459 to 0.600
-slow_1p08V_125C    hclk   0.501       0.511        0.524
-typ_1p20V_25C      hclk   0.311       0.318        0.326
-fast_1p32V_m40C    hclk   0.204       0.210        0.216
+slow_1p08V_125C    clk    1.850       2.366        2.685       0.954 to 1.312
+typ_1p20V_25C      clk    1.174       1.497        1.748       0.653 to 0.878
+fast_1p32V_m40C    clk    0.785       0.997        1.216       0.476 to 0.621
+slow_1p08V_125C    hclk   0.545       0.554        0.565
+typ_1p20V_25C      hclk   0.336       0.343        0.350
+fast_1p32V_m40C    hclk   0.218       0.224        0.229
 =================  =====  ==========  ===========  ==========  ===============
 
 Port budgets count from the mean, so the chip balances the deserializer and
@@ -328,23 +332,18 @@ the chip:
 
 - Fill on TopMetal2 around the chip's straps. The block draws nothing on
   TopMetal2, fill included.
-- Metal density on every layer. The block carries the fill of the finish
-  stage on Metal1 to TopMetal1, and its sign-off does not check density.
-  The kit's density deck on the block alone (run density-1, on run
-  final-16's GDS) finds no maximum exceeded, Activ at 35.1% and TopMetal1
-  at 35.4%, but Metal1 to Metal5 at 29.1%, 20.5%, 23.3%, 25.9% and 26.7%
-  against the global minimum of 35%. Metal2 to Metal5 have 67 windows of
-  800 µm below the local minimum of 25%, the lowest at 12.1% on Metal2
-  over the middle band. Fill at the kit's minimum clearance of 0.42 µm,
-  tried on a copy of the block, reached 26.2% to 42.0% on Metal1 to
-  Metal5 and left 27 windows below 25%, the lowest at 15.9%. The kit
-  allows no waiver, and the chip's fill cannot reach inside the block, so
-  release 1.1 adds supply metal on the free tracks and fill by the kit's
-  filler rules inside the block (section 15 of the specification). Its
-  best attempt that keeps timing (run density-3) still leaves Metal2 and
-  Metal3 at 31.7% and 32.1% and six windows below 25%, the lowest at
-  21.5%, and release 1.1 is not signed off yet.
-- The kit's extra DRC rule sets, which the block's sign-off leaves out. It
-  runs the main rules only.
+- Metal density where the block falls short of it. Release 1.1 carries
+  supply metal on free tracks of Metal2 to Metal5 and fill by the kit's
+  filler rules on Metal1 to Metal5 (section 15 of the specification). On
+  run final-17's GDS the kit's density deck finds Metal1 to Metal5 at
+  37.6%, 31.7%, 27.8%, 40.8% and 35.1%, so Metal2 and Metal3 are below the
+  global minimum of 35%, and ten windows of 800 µm below the local minimum
+  of 25%, all over the middle band: three of Metal2 at 21.5% to 22.5% and
+  seven of Metal3 at 22.0% to 24.96%. No maximum is exceeded. The kit
+  allows no waiver and the chip's fill cannot reach inside the block, so
+  the chip must take these windows into its own density check, or the
+  block must be routed again with room for metal over the middle band.
+- The kit's extra DRC rule sets, which the block's sign-off leaves out.
+  They were run once on release 1.1 (run extra-1) and found no marker.
 - The inside of the SRAM macros, which DRC and LVS treat as the kit's black
   boxes.

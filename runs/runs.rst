@@ -86,6 +86,9 @@ density-2   final-16  density      .         .          .         .         .   
 density-3   07414a7   density      −1.148    .          −0.009    .         .    supply wires on every free track
 density-3b  .         density      −1.231    .          −0.017    .         .    paired tracks, 1 um fill, no window low
 density-3c  ec8dacd   density      +0.250    .          +0.056    .         .    one free track, 6 windows low, 21.5%
+density-4   96adccb   density      .         .          .         .         0    joins on Metal2 and Metal4 only, 10 low
+final-17    aaab870   density      +0.250    .          +0.056    0         0    1.0 PASS, 1.1 OPEN (density)
+extra-1     96adccb   density      .         .          .         .         0    kit's extra DRC rules on release 1.1
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
 Runs trial-1 to trial-4 used the plan's trial outline (core 2,143.2 µm ×
@@ -210,4 +213,11 @@ sign-off, with a trial of denser fill on a copy (``runs/density-1.rst``). Run
 density-2 measures the free area and the reach of fill in the lowest
 windows of that GDS (``runs/density-2.rst``). Run density-3 tries
 release 1.1's supply metal and fill on that database in three attempts
-(``runs/density-3.rst``), listed as density-3 to density-3c.
+(``runs/density-3.rst``), listed as density-3 to density-3c. Run density-4 runs the kit's main DRC rules on attempt 3, which
+marked 59,612 places where joined supply wires stand too close, and
+repairs the planner (``runs/density-4.rst``). Run final-17 is ``make
+signoff`` from an empty build folder with release 1.1 (``runs/final-17.rst``).
+It started at commit ``7951752``, and its checkout was moved to commit
+``aaab870`` before the density stage, as the record explains. Run extra-1
+is the kit's extra DRC rule sets on release 1.1's GDS, once
+(``runs/extra-1.rst``).

@@ -16,43 +16,58 @@ The picture shows the final database of run final-15 (release 1.0): the macros i
 four row groups in red, orange, green and blue, the echo buffer in purple, the
 table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
 repair and other cells in light grey. It is made by `flow/layout_picture.py`
-(`make picture`).
+(`make picture`). Release 1.1 has the same cells, placement and
+signal routing, with supply metal and fill added.
 
 ## Status
 
-The block is **signed off** as **release 1.0**, at commit `db4ce7b`. Run
-final-15, `make signoff` at that commit from a fresh clone and an empty
-build folder on 8 threads (`runs/final-15.rst`), gave **SIGNOFF PASS**,
-and every own check of `make signoff` passed, the SRAM clock lead of `make
-clock-report` included. Run release-3, `signoff run --release` on run
-final-15's database (`runs/release-3.rst`), gave SIGNOFF PASS with every
-release bar. The figures below, the hand-off notes (`doc/integration.rst`)
-and the release note (`doc/release.rst`) are run final-15's. Commits after
-`db4ce7b` change records, documents and the `release` target of the
-Makefile only. Run final-16, the same `make signoff` at commit `8ea0e55`
-on a replaced machine (`runs/final-16.rst`), gave SIGNOFF PASS with every
-own check passing and every figure equal to run final-15's, and run
-release-4, `make release` on its database (`runs/release-4.rst`), passed
-every release bar at make's thread count.
+**Release 1.1** is the hand-off: release 1.0's database with supply metal
+and fill added on Metal1 to Metal5 for the kit's metal density rules, as a
+metal-only change (`make density`, section 15 of the specification). It
+is **not signed off**, because Metal2 and Metal3 stay below the kit's
+density minimums over the middle band. Against release 1.0 it raises
+Metal1 to Metal5 from 29.1%, 20.5%, 23.3%, 25.9% and 26.7% to 37.6%,
+31.7%, 27.8%, 40.8% and 35.1%, and brings the 800 µm windows under 25%
+from 67 (lowest 12.1%) to 10 (lowest 21.5%). The views (`make views`) are
+built from release 1.1.
 
-Release 1.1, a metal-only change on release 1.0's database for the kit's
-metal density rules, is in work and not signed off (section 15 of the
-specification). Run density-2 (`runs/density-2.rst`) measured why fill
-alone leaves the lowest windows below the minimums: the signal wiring
-between the SRAM banks leaves most free area in gaps too narrow for a
-filler. The `density` stage (`make density`) draws VDD and VSS wires on
-free routing tracks of Metal2 to Metal5, ties each by a via, and fills the
-rest by the kit's filler rules. Run density-3 (`runs/density-3.rst`)
-applied it by hand to run final-16's database. Supply wires on every free
-track lift every 800 µm window above 25% and Metal1 to Metal4 above 35%,
-but they add 47% to the nets' capacitance and leave setup at −1.148 ns.
-Kept one track from signal wires, as the stage now draws them, they pass
-every timing check run (setup +0.250 ns, hold +0.056 ns) but leave Metal2
-and Metal3 at 31.7% and 32.1% and six windows over the middle band below
-25%, the lowest at 21.5%. Its sign-off
-configuration is `signoff/beamformer_density.toml`, with a `[frozen]`
-table against release 1.0's database and the density deck. `make signoff`
-does not run the stage yet.
+Run final-17, `make signoff` from an empty build folder on 8 threads
+(`runs/final-17.rst`), built both releases at commit `aaab870`. Release
+1.0's configuration gave **SIGNOFF PASS** again, and every own check
+passed for both releases. Release 1.1's configuration
+(`signoff/beamformer_density.toml`) gave **SIGNOFF OPEN**: 28 checks pass,
+and the placement and drc checks fail only on items that
+`signoff/pending` lists (the density rules, and a `tool:` row for the
+placement check). `make signoff` itself ended with `failed:
+signoff-density`, since its sign-off of release 1.1 was killed for lack
+of memory while a second run of it, started with the placement row added
+(commit `432780b`), ran beside it. That second run is release 1.1's
+sign-off. The kit's extra DRC rule sets found nothing on release 1.1
+(run extra-1, `runs/extra-1.rst`).
+
+**Release 1.0**, at commit `db4ce7b`, is signed off. Run final-15, `make
+signoff` at that commit from a fresh clone and an empty build folder on 8
+threads (`runs/final-15.rst`), gave **SIGNOFF PASS**, and every own check
+of `make signoff` passed. Run release-3, `signoff run --release` on its
+database (`runs/release-3.rst`), gave SIGNOFF PASS with every release bar.
+Run final-16 repeated it on a replaced machine with every figure equal
+(`runs/final-16.rst`), and run release-4 passed every release bar.
+Release 1.0's stages and scripts are unchanged since, so `make` rebuilds
+its database, and run final-17 signed it off again.
+
+Density took four runs. Run density-2 (`runs/density-2.rst`) measured why
+fill alone leaves the lowest windows short: the signal wiring between the
+SRAM banks leaves most free area in gaps too narrow for a filler. Run
+density-3 (`runs/density-3.rst`) tried supply wires on the free tracks in
+three attempts. Beside the signal wires they close density but add 47% to
+the nets' capacitance and leave setup at −1.148 ns, and one track away
+they keep timing and leave Metal2 and Metal3 short. Run density-4
+(`runs/density-4.rst`) found that joined pairs of supply wires broke the
+wide-metal spacing on Metal3 and Metal5 (59,612 DRC markers), and the
+planner now joins Metal2 and Metal4 only, which costs Metal3 and Metal5
+4.4 and 5.9 points. The miss points to a layout-level change: Metal2 and
+Metal3 supply straps over the middle band from the floorplan stage, or a
+routing density limit there, and a new route.
 
 The outline (core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm,
 width 1.5 times the height) is derived in section 13.3 of the specification
@@ -66,8 +81,9 @@ the sign-off run use 8 threads, make's default, since the detailed router's
 result depends on the thread count.
 
 The targets of the specification against the measured results are listed
-below. Runs are recorded in `runs/runs.rst`, and sign-off's figures in
-`runs/signoff.csv`.
+below, for release 1.0 (run final-15) and, where the density change moves
+them, for release 1.1 (run final-17). Runs are recorded in
+`runs/runs.rst`, and sign-off's figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -75,23 +91,23 @@ below. Runs are recorded in `runs/runs.rst`, and sign-off's figures in
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | final-15 | met |
 | Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-15 | met |
 | Netlist against RTL | proved or simulated equal | 44,877 of 45,085 compare points proved, the other 208 equal in 20,000 random cycles | final-15 | met |
-| Setup after routing, every corner and mode | no negative slack | +0.373 ns | final-15 | met |
-| Hold and removal, every corner and mode | no negative slack | +0.043 ns | final-15 | met |
-| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.588 ns max, 2.307 ns mean, skew 0.781 ns | final-15, `make clock-report` | met |
-| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | echo SRAMs 1.040 to 1.111 ns slow, 0.373 to 0.417 ns fast; table SRAM 1.389 ns slow, 0.514 ns fast | final-15, `make clock-report` | met |
-| Clock-pin slew, typical corner | at most 150 ps | 116.0 ps at most | final-15 | met |
-| Slew and capacitance limits | none over | none over, every corner and mode | final-15 | met |
-| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass | final-15, `make scan-shift` | met |
+| Setup after routing, every corner and mode | no negative slack | 1.0: +0.373 ns; 1.1: +0.250 ns | final-15, final-17 | met |
+| Hold and removal, every corner and mode | no negative slack | 1.0: +0.043 ns; 1.1: +0.056 ns | final-15, final-17 | met |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 1.0: 2.588 ns max, 2.307 ns mean, skew 0.781 ns; 1.1: 2.685 ns max, 2.366 ns mean, skew 0.835 ns | final-15, final-17, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | 1.0: echo SRAMs 1.040 to 1.111 ns slow, 0.373 to 0.417 ns fast; table SRAM 1.389 ns slow, 0.514 ns fast. 1.1: echo SRAMs 1.055 to 1.132 ns slow, 0.376 to 0.423 ns fast; table SRAM 1.412 ns slow, 0.521 ns fast | final-15, final-17, `make clock-report` | met |
+| Clock-pin slew, typical corner | at most 150 ps | 1.0: 116.0 ps at most; 1.1: 133.2 ps at most | final-15, final-17 | met |
+| Slew and capacitance limits | none over | none over, every corner and mode, both releases | final-15, final-17 | met |
+| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass, both releases | final-15, final-17, `make scan-shift` | met |
 | Four-state reset simulation | no control output unknown after reset | pass | synthesized netlist, `make reset-check` | met |
 | Die area and aspect | at most 4,074,300 µm², width 1.49 to 1.51 × height | 4,074,252 µm², 1.5000 | final-15 | met |
 | Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
 | Routing and antennas | no router violation, no antenna violation | 0 and 0, in the flow's router and at sign-off | final-15 | met |
 | Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated, TopMetal2 the chip's | as stated, no TopMetal2 shape, fill included | final-15 | met |
-| Static IR drop per rail, full load | under 3% | VDD 0.16% (1.91 mV), VSS 0.16% (1.90 mV), 197.8 mW | final-15 | met |
-| DRC | no marker | 0 markers, the kit's main rules | final-15 | met |
-| LVS | every pin on its net | pass | final-15 | met |
-| Idle standard-cell power | at most 15% of full load | 6.5% (14.12 of 216.29 mW, `make power-idle`) | final-15 | met |
-| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | release 1.0: 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2). Release 1.1 attempt 3: 37.6%, 31.7%, 32.1%, 40.8%, 41.0%; 6 windows below 25%, lowest 21.5% (Metal2), with timing met | density-1, density-3 | missed, release 1.1 in work |
+| Static IR drop per rail, full load | under 3% | 1.0: VDD 0.16% (1.91 mV), VSS 0.16% (1.90 mV), 197.8 mW; 1.1: VDD 0.14% (1.63 mV), VSS 0.14% (1.69 mV), 199.8 mW | final-15, final-17 | met |
+| DRC | no marker | 0 markers of the kit's main rules in both releases; 0 of its extra rule sets on release 1.1 | final-15, final-17, extra-1 | met but for density (next row) |
+| LVS | every pin on its net | pass, both releases | final-15, final-17 | met |
+| Idle standard-cell power | at most 15% of full load | 1.0: 6.5% (14.12 of 216.29 mW); 1.1: 6.6% (14.47 of 218.89 mW), `make power-idle` | final-15, final-17 | met |
+| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 1.0: 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2). 1.1: 37.6%, 31.7%, 27.8%, 40.8%, 35.1%; 10 windows below 25% (3 of Metal2, 7 of Metal3), lowest 21.5% (Metal2) | density-1, final-17 | missed on Metal2 and Metal3 (pending rows) |
 | Cell count | about 32,000 (requirement's estimate) | 65,075 logic cells | final-15 | missed, planned size corrected to the measurement |
 
 The SRAM clock lead was closed at the fourth attempt (`runs/lead-4.rst`):
@@ -109,21 +125,29 @@ The open items and known weaknesses:
   pin's toggles in a gate-level run and the test propagates the RTL run's
   register activity through the logic. The idle ratio is taken within the
   test.
-- Hold margin is thin: +0.043 ns at sign-off, and +0.013 ns on the eco
-  stage's own fast-corner view.
-- The drc check runs the kit's main rules and leaves its extra rule sets
-  out (`decks.extra_rules = false` in `signoff/beamformer.toml`), and
-  checks no density. The SRAMs are black boxes to DRC and LVS.
-- Metal density is short of the kit's minimums (release 1.1 in work). The kit's density deck,
-  run outside sign-off on run final-16's GDS with its fill, gives Metal1
-  to Metal5 29.1%, 20.5%, 23.3%, 25.9% and 26.7% against a global minimum
-  of 35%, and 67 windows of 800 µm on Metal2 to Metal5 below 25%, the
-  lowest at 12.1% on Metal2 over the middle band. Fill at the kit's
-  minimum clearance, tried on a copy, still left Metal2 to Metal4 below
-  35% and 27 windows below 25% (`runs/density-1.rst`). Run density-2
-  shows that the best packed fill stops just under 25% in the lowest
-  Metal2 and Metal3 windows, so release 1.1 adds supply metal on the free
-  tracks as well.
+- Release 1.1 misses the kit's metal density on Metal2 and Metal3 (rows
+  of `signoff/pending` under `beamformer_density:drc`): Metal2 at 31.7%
+  and Metal3 at 27.8% against 35%, and ten 800 µm windows over the middle
+  band below 25%, the lowest at 21.5%. TopMetal2 is at 0% against 25%,
+  as the specification leaves it to the chip (a `tool:` row).
+- Sign-off's placement check fails on release 1.1, since OpenROAD's
+  `check_placement` flags every cell under a vertical Metal2 supply wire
+  (DPL-0010, 67,803 cells). That rule keeps pins reachable for routing
+  that is still to come, and the change draws the wires after routing,
+  0.76 µm from all other Metal2. It stands as a `tool:` row, with
+  sign-off's frozen placement item and LVS in its place, and no own check
+  was written for it.
+- Hold margin is thin: release 1.0 +0.043 ns at sign-off and +0.013 ns on
+  its own fast-corner view; release 1.1 +0.056 ns at sign-off and +0.027 ns
+  on its view.
+- The kit's extra DRC rule sets ran once, on release 1.1 (run extra-1),
+  and found nothing. `make signoff` leaves them out
+  (`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release
+  run does over 10,000 cells. The SRAMs are black boxes to DRC and LVS.
+- Floating fill is not extracted (OpenRCX reads no fill). Drawn as
+  grounded metal, which bounds its effect from above, it moved release
+  1.1's worst setup slack by −0.015 ns and its hold slack by under 1 ps, an
+  estimate (`runs/final-17.rst`).
 - The strict antenna deck, which signoff does not run, marks two nets of
   the GDS of runs final-15 and final-16 at cumulative ratios of 205.9 and
   201.6 against the limit of 200 (an echo SRAM 5 input and one
@@ -148,21 +172,29 @@ the floorplan check on a bad input, which must fail), and `signoff run
 --early` on the globally placed database. It ends with a line
 `ci: N passed, N failed`. A clean-clone run took 16 minutes.
 
-`make signoff` rebuilds every stage from synthesis to GDS and the hand-off
-views, runs every own check and its bad-input twin, and then `signoff run`
-with `--record`. It took two to two and a half hours in runs final-10 to
-final-15 and runs outside CI. `make release` then applies the release bars
-(`signoff run --release`) to the same database, at the same thread count,
-with its reports in `build/beamformer/signoff_release/`. The stages are
-`synth`,
-`floorplan`, `global-place`, `place`, `scan`, `cts`, `route`, `eco`, `finish`
-and `gds`; each saves its database in `build/beamformer/` (another folder with
-`BUILD=`) and runs again only when the content of its inputs changes. `make
-views` writes the hand-off views to `build/beamformer/views/`: GDS, abstract
-LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist
-with and without supplies, SDC for the func and shift modes and the scan
-chain description, and loads each view as its user will
-(`doc/release.rst` lists them).
+`make signoff` rebuilds every stage from synthesis to GDS, applies the
+density change (`make density`), and for release 1.0 and release 1.1 in
+turn builds the hand-off views, runs every own check of a final database
+with its bad-input twin, and runs `signoff run` with `--record` on that
+release's configuration (`signoff/beamformer.toml` on `build/beamformer/`,
+`signoff/beamformer_density.toml` on `build/beamformer/density/`). The
+checks that do not read a final database run once. Release 1.0's
+sign-off runs while the density change is built. It took three and a
+half hours in run final-17 and runs outside CI. `make release` applies the release bars
+(`signoff run --release`) to release 1.0's database, at the same thread
+count, with its reports in `build/beamformer/signoff_release/`. The stages
+are `synth`, `floorplan`, `global-place`, `place`, `scan`, `cts`, `route`,
+`eco`, `finish`, `gds` and `density`; each saves its database in
+`build/beamformer/` (another folder with `BUILD=`), the last in
+`build/beamformer/density/`, and runs again only when the content of its
+inputs changes. `make views` writes the hand-off views of release 1.1 to
+`build/beamformer/density/views/`, and `make views FINAL=build/beamformer`
+those of release 1.0 to `build/beamformer/views/`: GDS, abstract LEF,
+Liberty and SPEF for the slow, typical and fast corners, the netlist with
+and without supplies, SDC for the func and shift modes and the scan chain
+description. Each view is loaded as its user will load it
+(`doc/release.rst` lists them). `FINAL` selects the release for the own
+checks of a final database in the same way.
 
 The own checks are `make check-floorplan`, `scan-shift`, `reset-check`,
 `clock-report`, `power-idle`, `vectors` and `views-bad`, each but the last
@@ -174,7 +206,7 @@ regenerates the IR-drop feed points in `signoff/beamformer.sources.toml`.
 
 Required tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml` (release 1.0) and `signoff/beamformer_density.toml` (release 1.1)
+- `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml` (release 1.0), `signoff/beamformer_density.toml` (release 1.1) and `signoff/beamformer_extra_rules.toml` (a one-off run of the kit's extra DRC rules on release 1.1)
 - OpenROAD with its Python, and the IHP SG13G2 platform files of OpenROAD-flow-scripts in `$FLOW_HOME`
 - Yosys with `read_slang`, Verilator 5 and Icarus Verilog
 - KLayout with its Python module (`$PYTHON_EXE`) for the layout stream
@@ -224,7 +256,7 @@ of `make signoff`.
 | `model/` | bit-exact Python model and vector generator |
 | `tests/` | model self-test, vectors, own checks, CI script |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and views |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, finish, views and the density change |
 | `signoff/` | sign-off configuration, locked limits, IR-drop feed points and pending items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table and records of the flow runs |
