@@ -139,7 +139,9 @@ The open items and known weaknesses:
   was written for it.
 - Hold margin is thin: release 1.0 +0.043 ns at sign-off and +0.013 ns on
   its own fast-corner view; release 1.1 +0.056 ns at sign-off and +0.027 ns
-  on its view.
+  on its views. Release 1.1's views also read only +0.033 ns of setup at
+  the slow corner, from the flow's extraction, against sign-off's
+  +0.250 ns.
 - The kit's extra DRC rule sets ran once, on release 1.1 (run extra-1),
   and found nothing. `make signoff` leaves them out
   (`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release
@@ -152,6 +154,7 @@ The open items and known weaknesses:
   the GDS of runs final-15 and final-16 at cumulative ratios of 205.9 and
   201.6 against the limit of 200 (an echo SRAM 5 input and one
   standard-cell gate), below the 220 that may stand (`runs/final-16.rst`).
+  It was not run on release 1.1, whose signal wiring is release 1.0's.
 - The netlist-against-RTL check compares with `scan_en` low only, and 208
   of its compare points rest on random simulation.
 
