@@ -63,6 +63,7 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=table_race",
+      "+test=held_strobes",
       "+test=strobe",
       "+test=registers",
       "+test=segments",

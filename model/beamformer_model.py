@@ -493,11 +493,9 @@ class Beamformer:
 
     @property
     def start_phase(self):
-        """True from the accepted ``fire_strobe`` to the end of frame -1."""
-        if not self.active:
+        """True from the cycle after s(-12) to the end of frame -1."""
+        if not self.active or self.first_strobe is None:
             return False
-        if self.first_strobe is None:
-            return True
         return self.cycle <= self.first_strobe + START_FRAMES * FRAME_CYCLES
 
     def strobe_cycle(self, frame):

@@ -659,6 +659,43 @@ def run_table_race():
     return case
 
 
+def run_held_strobes():
+    """Table accesses of both banks while a firing waits for its first strobe."""
+    case = begin("held_strobes")
+    bank = ramp_bank()
+    other = second_ramp_bank()
+    configure(case, {0: other, 1: bank}, irq_enable=bf.STATUS_BANK_CONFLICT)
+    start = case.sync_after(60)
+    echo = Ramp(40)
+    phase = (start + 3) % FRAME
+
+    # strobes stop before the firing is accepted and stay off for 600 cycles
+    fire = start + 40
+    stream(case, start, fire - 12, echo, phase=phase)
+    case.fire(fire, 1)
+    word = 9
+    case.read(bf.table_address(0, word, 1), not_before=fire + 20, note="other bank read, no strobes")
+    case.read(bf.table_address(1, word, 1), note="active bank read, no strobes")
+    case.write(bf.table_address(0, word, 1), 0x0246_8ACE, note="other bank write, no strobes")
+    case.write(bf.table_address(1, word, 1), 0x1357_9BDF, expect=bf.ERROR,
+               note="active bank write, no strobes")
+    case.read(bf.table_address(0, word, 1), note="other bank read back, no strobes")
+    read_status(case, fire + 100, "firing, bank 1, one conflict")
+    if case.quiet_after() + 40 > fire + 600:
+        raise CaseError("held_strobes: the accesses end after the strobes resume")
+
+    # strobes resume and the firing runs, with a read in its start phase
+    resume = fire + 600
+    first = resume + (phase - resume) % FRAME
+    end = firing_end(first, bank)
+    case.read(bf.table_address(1, word, 0), not_before=strobe_cycle(first, -9),
+              note="active bank read in the start phase")
+    read_status(case, end + 40, "after the firing")
+    stream(case, resume, end + 40, echo, phase=phase)
+    case.end(case.quiet_after() + 40)
+    return case
+
+
 def run_strobe():
     """Strobe timing: errors, realignment, the start rule, sticky bits and irq."""
     case = begin("strobe")
@@ -953,6 +990,7 @@ RUNS = {
     "core_reset": run_core_reset,
     "bus_reset": run_bus_reset,
     "table_race": run_table_race,
+    "held_strobes": run_held_strobes,
     "strobe": run_strobe,
     "registers": run_registers,
     "segments": run_segments,

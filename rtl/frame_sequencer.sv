@@ -169,7 +169,7 @@ module frame_sequencer (
     end
 
     assign firing      = armed || active;
-    assign table_hold  = armed || start_phase;
+    assign table_hold  = start_phase;
     assign start_frame = frame[3:0] + 4'd12;
 
 

@@ -202,18 +202,28 @@ class Registers(unittest.TestCase):
     def test_write_to_active_bank_is_counted(self):
         for number in range(bf.TABLE_WORDS):
             self.block.write_table_word(0, number, 0)
-        self.block.access(True, bf.ADDR_BANK_VALID, 1)
+            self.block.write_table_word(1, number, 0)
+        self.block.access(True, bf.ADDR_BANK_VALID, 3)
         self.block.step(bf.Inputs(fire_strobe=1, fire_bank=0))
         address = bf.table_address(0, 3, 1)
-        self.assertEqual(self.block.access(True, address, 7).response, bf.WAIT)
-        self.assertEqual(self.block.access(True, bf.table_address(1, 3, 1), 7).response, bf.WAIT)
+        other = bf.table_address(1, 3, 1)
 
-        # run the start phase out on regular sample strobes
-        for cycle in range(6 * 14):
+        # served before the first strobe of the firing
+        self.assertEqual(self.block.access(True, address, 7).response, bf.ERROR)
+        self.assertEqual(self.block.access(True, other, 5).response, bf.OKAY)
+        self.assertEqual(self.block.access(False, address).response, bf.OKAY)
+        for _ in range(40):
+            self.block.step(bf.Inputs())
+        self.assertEqual(self.block.access(False, other).data, 5)
+
+        # held from the cycle after s(-12) to the end of frame -1
+        self.block.step(bf.Inputs(smp_strobe=1))
+        for cycle in range(6 * 12):
+            self.assertEqual(self.block.access(True, other, 9).response, bf.WAIT)
             self.block.step(bf.Inputs(smp_strobe=int(cycle % 6 == 5)))
         self.assertEqual(self.block.access(True, address, 7).response, bf.ERROR)
-        self.assertEqual(self.block.access(True, bf.table_address(1, 3, 1), 7).response, bf.OKAY)
-        self.assertEqual(self.block.status >> 24, 1)
+        self.assertEqual(self.block.access(True, other, 9).response, bf.OKAY)
+        self.assertEqual(self.block.status >> 24, 2)
         self.block.access(True, bf.ADDR_STATUS, bf.STATUS_BANK_CONFLICT)
         self.assertEqual(self.block.status >> 24, 0)
 
