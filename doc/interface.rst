@@ -34,14 +34,14 @@ Port                   Dir    Clock    Edge    Function
 ``ahb_hreadyout``      out    hclk     north   transfer complete
 ``ahb_hresp``          out    hclk     north   ERROR response
 ``irq``                out    hclk     north   interrupt, active high
-``clk``                in             south   core clock, 133 MHz
-``rst_n``              in             south   core reset, active low, asynchronous
-``hclk``               in             north   AHB clock, 50 MHz
-``hresetn``            in             north   AHB reset, active low, released on ``hclk``
-``test_mode``          in             south   scan test mode
-``scan_en``            in             south   scan shift enable
-``scan_in[9:0]``       in             south   scan chain inputs
-``scan_out[9:0]``      out            south   scan chain outputs
+``clk``                in              south   core clock, 133 MHz
+``rst_n``              in              south   core reset, active low, asynchronous
+``hclk``               in              north   AHB clock, 50 MHz
+``hresetn``            in              north   AHB reset, active low, released on ``hclk``
+``test_mode``          in              south   scan test mode
+``scan_en``            in              south   scan shift enable
+``scan_in[9:0]``       in              south   scan chain inputs
+``scan_out[9:0]``      out             south   scan chain outputs
 =====================  =====  =======  ======  ==============================================
 
 Samples are two's complement. When ``beam_valid`` is low, ``beam_data``,
@@ -92,7 +92,8 @@ Address        Name          Access  Contents
 =============  ============  ======  ============================================
 0x000          ID            RO      0x4246_01nn, nn = window depth E
 0x004          STATUS        RW1C    sticky flags and status, below
-0x008          IRQ_ENABLE    RW      bits 10:0, one per STATUS flag, reset 0
+0x008          IRQ_ENABLE    RW      bits 10:0, one per STATUS bit (7:6 are
+                                     stored and have no effect), reset 0
 0x00C          BANK_VALID    RW      bit b marks table bank b valid, reset 0
 0x800-0xFFF    TABLE         RW      bank haddr[10], word haddr[9:3],
                                      half haddr[2] (0 = bits 31:0)
@@ -108,7 +109,7 @@ Bits     Name              Access  Set by
 5:0      OVERFLOW          RW1C    beam b's tap clamped or delay out of range in its
                                    open gate
 8        STROBE_ERROR      RW1C    a sample strobe off slot 5, or none in slot 5,
-                                   during a firing
+                                   in a frame of a firing
 9        FIRE_REJECTED     RW1C    a ``fire_strobe`` during a firing or for an
                                    invalid bank
 10       BANK_CONFLICT     RW1C    a table write to the active bank; writing 1 also
@@ -117,6 +118,11 @@ Bits     Name              Access  Set by
 17       ACTIVE_BANK       RO      bank of the current or last firing, 0 after reset
 31:24    CONFLICT_COUNT    RO      rejected table writes, saturating at 255
 =======  ================  ======  ==================================================
+
+STROBE_ERROR is set at most three ``clk`` cycles after the strobe or the empty
+slot 5 that causes it, FIRE_REJECTED at most three ``clk`` cycles after its
+``fire_strobe``, BANK_CONFLICT before the ERROR response of its write, and
+OVERFLOW of beam b in frame k by cycle s(k) + 20 + b.
 
 ``irq`` is high while any STATUS bit 10:0 is set together with its
 IRQ_ENABLE bit. It follows the registers within four ``hclk`` cycles and is
@@ -127,7 +133,7 @@ low while ``hresetn`` is low.
 
 The table SRAM holds two banks of 128 words of 64 bits. The AHB sees each word
 as two 32-bit halves. Beam-row q = 6r + b belongs to matrix row r and beam b.
-Reserved bits are ignored.
+Reserved bits are stored and read back, and the row engines ignore them.
 
 ============  ===========================================================
 Word          Contents
@@ -164,7 +170,7 @@ table write against a table read of the firing     the row engines' read goes fi
 table write against a ``fire_strobe`` for the      the write is performed whole or rejected whole. If the
 same bank                                          firing was accepted first, the write gets ERROR and
                                                    BANK_CONFLICT, otherwise the firing loads the new word
-write to the other bank during a firing            waits for the end of the start phase, then OKAY
+write to the other bank during a start phase       waits for its end, then OKAY
 ``fire_strobe`` during start phase, gates or       ignored, FIRE_REJECTED set, the firing goes on
 drain
 ``fire_strobe`` for a bank with BANK_VALID clear   ignored, FIRE_REJECTED set
@@ -193,8 +199,8 @@ strobes in the reset are ignored.
 An AHB access that is waiting for the core when ``rst_n`` falls, or that
 arrives while the core is in reset, completes with ERROR. The bus side learns
 of the reset through the core reset flag (specification, section 8), so an
-access whose address phase is in the first ``hclk`` cycle after ``rst_n``
-rises always gets ERROR. Any access whose address phase begins 12 ``hclk``
+access whose address phase is sampled on the first or second rising ``hclk``
+edge after ``rst_n`` rises always gets ERROR. Any access whose address phase begins 12 ``hclk``
 cycles or more after ``rst_n`` rises, with ``clk`` running, is served
 normally. A ``fire_strobe`` or ``smp_strobe`` in the first ``clk`` cycle after
 the core leaves reset is taken normally.

@@ -77,8 +77,9 @@ datapath in turn.
 While no firing is active, the frame sequencer restarts slot 0 in the cycle
 after every ``smp_strobe``. During a firing the frames are exactly six cycles
 long and do not follow the strobe. A strobe is then expected in slot 5 of
-every frame. A strobe in any other cycle, or a missing strobe in slot 5, sets
-the sticky STROBE_ERROR bit and leaves the frame timing unchanged.
+every frame. Strobes before frame −12 set nothing. A strobe in any other
+cycle, or a missing strobe in slot 5, sets the sticky STROBE_ERROR bit and
+leaves the frame timing unchanged.
 
 The input register takes ``smp_data`` in every cycle in which ``smp_strobe``
 is high, so a frame always writes the word of the latest strobe before its
@@ -292,7 +293,8 @@ every gate is empty. The firing stays active until the end of frame K + 4, so
 the last sample has left and ``beam_valid`` is low before the clock gates
 close. A ``fire_strobe`` is accepted from the cycle after slot 5 of frame
 K + 4. The firing is active from the cycle after its accepted ``fire_strobe``,
-which the FIRING status bit shows.
+and FIRING and ACTIVE_BANK show it at most three ``clk`` cycles after the
+accepted ``fire_strobe``.
 
 A ``fire_strobe`` while a firing is active, during the start phase, the open
 gates or the drain, is ignored and sets FIRE_REJECTED. The running firing, its

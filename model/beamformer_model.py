@@ -22,11 +22,8 @@ The model uses Python integers throughout and no floating point.
 
 Where the specification leaves a choice, the model reads it as follows:
 
-- strobes between an accepted ``fire_strobe`` and the first strobe of the
-  firing (s(-12)) are not checked for STROBE_ERROR,
 - a beam whose gate is empty still steers while k < close(b),
-- a table half word keeps all 32 bits written, reserved bits included,
-- IRQ_ENABLE keeps bits 10:0, and ID carries E as a binary number,
+- ID carries E as a binary number,
 - a core that is out of reset serves every request. The bus side answers
   ERROR for a while after a core reset (up to 12 ``hclk`` cycles), which the
   caller must keep apart.

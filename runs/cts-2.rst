@@ -38,18 +38,18 @@ repeaters instead of four.
 The clock report on the database after the tree (``make clock-report-cts``,
 placement parasitics) is listed below against run cts-1.
 
-=========================  =========  =========
-Figure                     cts-1      cts-2
-=========================  =========  =========
-clk flip-flops, min (ns)   1.531      1.449
-clk flip-flops, mean (ns)  2.401      2.221
-clk flip-flops, max (ns)   3.283      2.616
-echo SRAMs, early (ns)     −0.01–0.34 0.44–0.46
-table SRAM, early (ns)     0.57       0.45
-setup WNS (ns)             0.000      0.000
-hold WNS (ns)              −0.187     0.000
-hold buffers               937        1,102
-=========================  =========  =========
+=========================  ==========  ==========
+Figure                     cts-1       cts-2
+=========================  ==========  ==========
+clk flip-flops, min (ns)   1.531       1.449
+clk flip-flops, mean (ns)  2.401       2.221
+clk flip-flops, max (ns)   3.283       2.616
+echo SRAMs, early (ns)     −0.01–0.34  0.44–0.46
+table SRAM, early (ns)     0.57        0.45
+setup WNS (ns)             0.000       0.000
+hold WNS (ns)              −0.187      0.000
+hold buffers               937         1,102
+=========================  ==========  ==========
 
 The echo branch needed two pad buffers and the table branch six. Hold was
 repaired in functional mode and then with the scan enable set, which the

@@ -100,25 +100,25 @@ run.
 
 The own checks on the same database are listed below.
 
-================================  ======================================================
-Check                             Result
-================================  ======================================================
-``make clock-report`` (SPEF)      pass: clk 1.654 to 2.599 ns, mean 2.221 ns, skew
-                                  0.945 ns, SRAMs 0.410 to 0.473 ns early; hclk 0.441 to
-                                  0.457 ns
-``make power-idle`` (SPEF)        pass: idle 13.600 mW is 6.36% of full load 213.884 mW
-                                  (typical corner)
-``make scan-shift``               pass: 10 chains over 1,638 cycles, nine of 1,573 or
-                                  1,574 and one of 104 flip-flops
-``make views``                    all nine views written in 4 minutes
-``make clock-report-bad`` and     fail as they must on their bad inputs
+====================================  ======================================================
+Check                                 Result
+====================================  ======================================================
+``make clock-report`` (SPEF)          pass: clk 1.654 to 2.599 ns, mean 2.221 ns, skew
+                                      0.945 ns, SRAMs 0.410 to 0.473 ns early; hclk 0.441 to
+                                      0.457 ns
+``make power-idle`` (SPEF)            pass: idle 13.600 mW is 6.36% of full load 213.884 mW
+                                      (typical corner)
+``make scan-shift``                   pass: 10 chains over 1,638 cycles, nine of 1,573 or
+                                      1,574 and one of 104 flip-flops
+``make views``                        all nine views written in 4 minutes
+``make clock-report-bad`` and         fail as they must on their bad inputs
 ``views-bad``, ``power-idle-bad``,
 ``power-sources-bad``,
 ``reset-check-bad``,
 ``check-floorplan-bad``
-``make reset-check``,             pass
+``make reset-check``,                 pass
 ``check-floorplan``
-================================  ======================================================
+====================================  ======================================================
 
 5 Causes and next fixes
 =======================
