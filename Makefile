@@ -13,7 +13,7 @@ REPORTS  := $(BUILD)/reports
 SIGS     := $(BUILD)/signatures
 DENSITY  := $(BUILD)/density
 
-# Release 1.1 is handed off, so the views and the checks of a final
+# The density release is handed off, so the views and the checks of a final
 # database read its folder unless FINAL names another
 FINAL         ?= $(DENSITY)
 FINAL_LOGS    := $(FINAL)/logs
@@ -180,9 +180,9 @@ $(BUILD)/final.gds: $(SIGS)/gds.sig | $(LOGS)
 	$(call stream,$(BUILD),$(LOGS)/gds.log)
 
 # ------------------------------------------------------------------
-# Release 1.1: metal density
+# Density release
 # ------------------------------------------------------------------
-# A metal-only change on release 1.0's database. Supply metal on free
+# A metal-only change on the routed release's database. Supply metal on free
 # tracks of Metal2 to Metal5, tied down to the Metal1 rails, and fill
 # by the kit's filler rules take the place of the release fill. The
 # folder holds the changed layout with the release's netlist.
@@ -326,9 +326,10 @@ ci:
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Every stage to GDS, the density change, and for each of releases 1.0
-# and 1.1 the views, every own check of a final database and the sign-off
-# command. Release 1.0's sign-off runs while the density change is built.
+# Every stage to GDS, the density change, and for the routed release and
+# the density release the views, every own check of a final database and
+# the sign-off command. The routed release's sign-off runs while the
+# density change is built.
 # A failing check does not stop the others, and the target fails at the
 # end if any did.
 OWN_CHECKS   := check-floorplan check-floorplan-bad check-shift reset-check reset-check-bad clock-report-bad \

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # density_fill_bound.py    fill redrawn as grounded metal
 # ------------------------------------------------------------------
-# OpenRCX reads no fill, so the timing of release 1.1 leaves floating
+# OpenRCX reads no fill, so the timing of the density release leaves floating
 # fill out. This copy turns every fill shape on Metal1 to Metal5 into
 # VSS metal, which the extractor does read. Grounded metal takes more
 # charge from a neighbour than floating metal of the same shape, so the

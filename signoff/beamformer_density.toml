@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # beamformer_density.toml    sign-off of the metal density change
 # ------------------------------------------------------------------
-# Release 1.0's configuration with its limits, judged on the changed
+# The routed release's configuration with its limits, judged on the changed
 # layout in the change's own build folder (-D build=FOLDER/density).
 include = ["signoff/beamformer.toml"]
 
@@ -9,7 +9,7 @@ include = ["signoff/beamformer.toml"]
 release = "build/beamformer"
 
 # ------------------------------------------------------------------
-# Frozen against release 1.0
+# Frozen against the routed release
 # ------------------------------------------------------------------
 # The change adds supply metal and vias on Metal1 to Metal5 and redraws
 # their fill. Cells, nets, placement, clock tree, pins, outline, the
@@ -18,7 +18,7 @@ release = "build/beamformer"
 start  = "$release/final.odb"
 keep   = ["netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only change after release 1.0 for the kit's density rules"
+reason = "metal-only change after the routed release for the kit's density rules"
 
 [decks]
 density = true

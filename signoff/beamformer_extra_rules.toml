@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # beamformer_extra_rules.toml    one-off run of the extra DRC rules
 # ------------------------------------------------------------------
-# Only the decks of release 1.1's layout, with the kit's extra rule
+# Only the decks of the density release's layout, with the kit's extra rule
 # sets, which the block's own configurations leave out. They take
 # several times the main deck's time, so every time-out is raised.
 include  = ["signoff/beamformer.limits.toml"]
