@@ -63,7 +63,6 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=table_race",
-      "+test=held_strobes",
       "+test=strobe",
       "+test=registers",
       "+test=segments",

@@ -369,7 +369,7 @@ def run_ramp():
 
 
 def run_start():
-    """A gate open in frame 0, and the first firing after idle with new weights and terms."""
+    """A gate open in frame 0, the first firing after idle with new weights and terms, held strobes."""
     case = begin("start")
     bank = ramp_bank()
     configure(case, {0: bank})
@@ -395,6 +395,8 @@ def run_start():
     case.fire(fire, 0)
     read_status(case, end + 30, "start")
     stream(case, start, end + 30, Ramp(5), phase=phase)
+
+    end = held_strobes(case, end + 60, phase)
     case.end(case.quiet_after() + 40)
     return case
 
@@ -659,15 +661,14 @@ def run_table_race():
     return case
 
 
-def run_held_strobes():
-    """Table accesses of both banks while a firing waits for its first strobe."""
-    case = begin("held_strobes")
+def held_strobes(case, after, phase):
+    """A firing accepted with the strobes held off, and table accesses of both banks; returns its end."""
     bank = ramp_bank()
-    other = second_ramp_bank()
-    configure(case, {0: other, 1: bank}, irq_enable=bf.STATUS_BANK_CONFLICT)
-    start = case.sync_after(60)
+    case.load_bank(1, bank.words())
+    case.write(bf.ADDR_BANK_VALID, 0x3)
+    case.write(bf.ADDR_IRQ_ENABLE, bf.STATUS_BANK_CONFLICT)
+    start = case.sync_after(after)
     echo = Ramp(40)
-    phase = (start + 3) % FRAME
 
     # strobes stop before the firing is accepted and stay off for 600 cycles
     fire = start + 40
@@ -682,7 +683,7 @@ def run_held_strobes():
     case.read(bf.table_address(0, word, 1), note="other bank read back, no strobes")
     read_status(case, fire + 100, "firing, bank 1, one conflict")
     if case.quiet_after() + 40 > fire + 600:
-        raise CaseError("held_strobes: the accesses end after the strobes resume")
+        raise CaseError(f"{case.name}: the accesses end after the strobes resume")
 
     # strobes resume and the firing runs, with a read in its start phase
     resume = fire + 600
@@ -690,10 +691,9 @@ def run_held_strobes():
     end = firing_end(first, bank)
     case.read(bf.table_address(1, word, 0), not_before=strobe_cycle(first, -9),
               note="active bank read in the start phase")
-    read_status(case, end + 40, "after the firing")
+    read_status(case, end + 40, "after the held firing")
     stream(case, resume, end + 40, echo, phase=phase)
-    case.end(case.quiet_after() + 40)
-    return case
+    return end
 
 
 def run_strobe():
@@ -990,7 +990,6 @@ RUNS = {
     "core_reset": run_core_reset,
     "bus_reset": run_bus_reset,
     "table_race": run_table_race,
-    "held_strobes": run_held_strobes,
     "strobe": run_strobe,
     "registers": run_registers,
     "segments": run_segments,
