@@ -15,19 +15,19 @@ south-west corner, and it holds eight RM_IHPSG13_1P_256x64_c2_bm_bist macros.
 The core runs at 133 MHz on ``clk`` and the AHB-Lite slave at 50 MHz on
 ``hclk``. Signals use Metal1 to Metal5, the supply pins lie on TopMetal1, and
 TopMetal2 is left to the chip. Function, ports and registers are given in the
-specification and the interface description. The hand-off is release 1.1,
-release 1.0's layout with supply metal and fill added on Metal1 to Metal5
+specification and the interface description. The hand-off is release 2.1,
+release 2.0's layout with supply metal and fill added on Metal1 to Metal5
 for the kit's density rules (specification, section 15). Unless stated
-otherwise, the figures below are release 1.1's, from run final-17, the
-clean rebuild at commit ``aaab870``. The pin positions and the chip straps are set by the flow's
-settings and have not changed since run final-9.
+otherwise, the figures below are release 2.1's, from run final-18, the
+clean rebuild at commit ``5803a54``. The pin positions and the chip straps
+are set by the flow's settings and have not changed since run final-9.
 
 2 Views
 =======
 
-``make views`` builds the hand-off views from release 1.1's database into
+``make views`` builds the hand-off views from release 2.1's database into
 ``build/beamformer/density/views/`` and loads each one as its user will
-(``make views FINAL=build/beamformer`` builds release 1.0's into
+(``make views FINAL=build/beamformer`` builds release 2.0's into
 ``build/beamformer/views/``). The build
 stops on any error or warning of a reader and on any object that a view names
 and the netlist or database lacks. The views and their loading checks are
@@ -83,12 +83,12 @@ listed below.
 =====  =================  ===========  ==========
 Mode   Corner             Setup (ns)   Hold (ns)
 =====  =================  ===========  ==========
-func   slow_1p08V_125C    +0.033       +0.125
-func   typ_1p20V_25C      +1.683       +0.093
-func   fast_1p32V_m40C    +2.545       +0.027
-shift  slow_1p08V_125C    +23.995      +0.125
-shift  typ_1p20V_25C      +25.818      +0.093
-shift  fast_1p32V_m40C    +26.848      +0.027
+func   slow_1p08V_125C    +0.222       +0.166
+func   typ_1p20V_25C      +1.866       +0.100
+func   fast_1p32V_m40C    +2.683       +0.030
+shift  slow_1p08V_125C    +23.819      +0.166
+shift  typ_1p20V_25C      +25.740      +0.100
+shift  fast_1p32V_m40C    +26.809      +0.030
 =====  =================  ===========  ==========
 
 3 Pins
@@ -179,12 +179,12 @@ feed points.
 =====  ======================  =================
 Rail   Block drop, sign-off    Left for the chip
 =====  ======================  =================
-VDD    0.14% (1.63 mV)         2.86%
-VSS    0.14% (1.69 mV)         2.86%
+VDD    0.11% (1.33 mV)         2.89%
+VSS    0.12% (1.39 mV)         2.88%
 =====  ======================  =================
 
-The sign-off analysis of run final-17 takes the power of the full-load
-window of the workload run (199.76 mW at the typical corner), so the chip
+The sign-off analysis of run final-18 takes the power of the full-load
+window of the workload run (200.32 mW at the typical corner), so the chip
 can budget its grid against these figures.
 
 5 Clocks
@@ -205,18 +205,18 @@ set in the specification, section 11, so that the block balances with the
 deserializer and detector. The insertion delay from each clock pin to the
 flip-flops is listed below. It is the mean of early and late arrival with the
 corner's Liberty views and SPEF, measured by ``flow/clock_report.tcl`` on the
-release 1.1 database of run final-17 (for the typical corner, with the
+release 2.1 database of run final-18 (for the typical corner, with the
 typical views and SPEF read in place of the slow ones, outside ``make``).
 
 =================  =====  ==========  ===========  ==========  ===============
 Corner             Clock  Min (ns)    Mean (ns)    Max (ns)    SRAM pins (ns)
 =================  =====  ==========  ===========  ==========  ===============
-slow_1p08V_125C    clk    1.850       2.366        2.685       0.954 to 1.312
-typ_1p20V_25C      clk    1.174       1.497        1.748       0.653 to 0.878
-fast_1p32V_m40C    clk    0.785       0.997        1.216       0.476 to 0.621
-slow_1p08V_125C    hclk   0.545       0.554        0.565
-typ_1p20V_25C      hclk   0.336       0.343        0.350
-fast_1p32V_m40C    hclk   0.218       0.224        0.229
+slow_1p08V_125C    clk    1.815       2.357        2.646       0.968 to 1.284
+typ_1p20V_25C      clk    1.149       1.489        1.720       0.666 to 0.861
+fast_1p32V_m40C    clk    0.766       0.992        1.194       0.487 to 0.609
+slow_1p08V_125C    hclk   0.539       0.546        0.558
+typ_1p20V_25C      hclk   0.333       0.338        0.345
+fast_1p32V_m40C    hclk   0.215       0.221        0.226
 =================  =====  ==========  ===========  ==========  ===============
 
 Port budgets count from the mean, so the chip balances the deserializer and
@@ -332,18 +332,20 @@ the chip:
 
 - Fill on TopMetal2 around the chip's straps. The block draws nothing on
   TopMetal2, fill included.
-- Metal density where the block falls short of it. Release 1.1 carries
+- Metal density where the block falls short of it. Release 2.1 carries
   supply metal on free tracks of Metal2 to Metal5 and fill by the kit's
   filler rules on Metal1 to Metal5 (section 15 of the specification). On
-  run final-17's GDS the kit's density deck finds Metal1 to Metal5 at
-  37.6%, 31.7%, 27.8%, 40.8% and 35.1%, so Metal2 and Metal3 are below the
+  run final-18's GDS the kit's density deck finds Metal1 to Metal5 at
+  37.7%, 31.7%, 28.0%, 41.2% and 35.5%, so Metal2 and Metal3 are below the
   global minimum of 35%, and ten windows of 800 µm below the local minimum
-  of 25%, all over the middle band: three of Metal2 at 21.5% to 22.5% and
-  seven of Metal3 at 22.0% to 24.96%. No maximum is exceeded. The kit
-  allows no waiver and the chip's fill cannot reach inside the block, so
-  the chip must take these windows into its own density check, or the
-  block must be routed again with room for metal over the middle band.
+  of 25%, all over the middle band: four of Metal2 at 21.4% to 24.7% and
+  six of Metal3 at 22.2% to 24.8%. No maximum is
+  exceeded. The kit allows no waiver and the chip's fill cannot reach
+  inside the block, so the chip must take these windows into its own
+  density check, or the block must be routed again with room for metal
+  over the middle band.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out.
-  They were run once on release 1.1 (run extra-1) and found no marker.
+  They were run once on release 1.1 (run extra-1) and found no marker,
+  and not on release 2.1.
 - The inside of the SRAM macros, which DRC and LVS treat as the kit's black
   boxes.

@@ -23,9 +23,9 @@ The element delay of a beam is split in three parts. A reference per element
 selects which samples the element's window holds, a tap of the window gives
 the per-beam offset, and the eighth-sample fraction drives the linear
 interpolation. The block is hardened flat as one level named ``beamformer``
-on IHP SG13G2 at 133 MHz (7.52 ns at the slow corner). It contains about
-64,500 logic cells, 14,267 of them flip-flops, and eight
-RM_IHPSG13_1P_256x64_c2_bm_bist macros. This measured size replaces the
+on IHP SG13G2 at 133 MHz (7.52 ns at the slow corner). Its signed-off
+netlist contains 64,729 logic cells, 14,269 of them flip-flops (run
+final-18), and eight RM_IHPSG13_1P_256x64_c2_bm_bist macros. This measured size replaces the
 estimate of 32,000 cells made before the first synthesis (section 13).
 
 The window depth E is the block's sizing parameter (``WINDOW_DEPTH``, even,
@@ -615,8 +615,8 @@ macro inputs. Chains of 16x inverters gave 0.988 to 1.086 ns and 0.333 to
 0.406 ns (run final-13), with 209 delay cells. Laid 20 µm out from the pin
 edge, they gave 0.962 to 1.061 ns and 0.319 to 0.382 ns (run final-14).
 With the outer rows' chains across the channel and one hub per bank, they
-give 1.040 to 1.111 ns and 0.373 to 0.417 ns (run final-15), inside both
-windows, and the table SRAM 1.389 ns and 0.514 ns.
+give 1.061 to 1.102 ns and 0.382 to 0.406 ns (run final-18, release 2.0),
+inside both windows, and the table SRAM 1.371 ns and 0.502 ns.
 
 12 Scan
 =======
@@ -670,6 +670,7 @@ Run          E    Logic cells   Flip-flops
 synth-e8     8    67,650        14,767
 trial-1      6    64,054        13,807
 trial-9      6    64,479        14,267
+final-18     6    64,729        14,269
 ===========  ===  ============  ============
 
 The first synthesis came to about twice the estimate, mostly because the row
@@ -693,7 +694,9 @@ without a partner. Synthesis had merged the sequencer's own ``active`` and
 state, and had removed bit 6 of row 2's fetch word, which is always 1. The
 sequencer now keeps both registers, and the row engine registers only the
 offset of the fetch word inside its row's block. On the routed block of run
-final-2 the check passes. The outline was
+final-2 the check passes. A second change followed a failing bench case:
+the sequencer held table accesses from an accepted ``fire_strobe`` on, and
+now holds them during the start phase only (commit 38dea3e, run final-18). The outline was
 derived from the netlist of run trial-5, which holds 1.39 mm² of standard
 cells with every flip-flop counted as ``sg13g2_sdfrbpq_1``, and the macros add
 8 × 784.48 µm × 118.78 µm = 0.745 mm². At 54% the core needs
@@ -751,12 +754,13 @@ a second run or to the testbench beside it.
 ================
 
 The kit asks for 35% to 60% of Metal1 to Metal5 over the die and at least
-25% of Metal2 to Metal5 in any window of 800 µm. Release 1.0 carries the
-finish stage's fill only, and is short of both (runs density-1 and
-density-2). Release 1.1 raises it as a metal-only change on release
-1.0's database, made by the ``density`` stage (``flow/density_plan.py`` on
-the release GDS, ``flow/density_eco.py`` on the release database). No
-cell, pin, net or clock-tree wire changes.
+25% of Metal2 to Metal5 in any window of 800 µm. The routed release
+(2.0) carries the finish stage's fill only, and is short of both (runs
+density-1 and density-2, on release 1.0). The density release (2.1)
+raises it as a metal-only change on the routed release's database, made
+by the ``density`` stage (``flow/density_plan.py`` on the release GDS,
+``flow/density_eco.py`` on the release database). No cell, pin, net or
+clock-tree wire changes.
 
 The signal wiring between the SRAM banks covers 10% to 16% of each layer
 in short segments spread over every track, so the gaps between wires are

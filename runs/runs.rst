@@ -88,6 +88,7 @@ density-3b  .         density      −1.231    .          −0.017    .         
 density-3c  ec8dacd   density      +0.250    .          +0.056    .         .    one free track, 6 windows low, 21.5%
 density-4   96adccb   density      .         .          .         .         0    joins on Metal2 and Metal4 only, 10 low
 final-17    aaab870   density      +0.250    .          +0.056    0         0    1.0 PASS, 1.1 OPEN (density)
+final-18    5803a54   density      +0.493    .          +0.060    0         0    2.0 PASS, 2.1 FAIL (one pin, density)
 extra-1     96adccb   density      .         .          .         .         0    kit's extra DRC rules on release 1.1
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
@@ -221,3 +222,9 @@ It started at commit ``7951752``, and its checkout was moved to commit
 ``aaab870`` before the density stage, as the record explains. Run extra-1
 is the kit's extra DRC rule sets on release 1.1's GDS, once
 (``runs/extra-1.rst``).
+Run final-18 is ``make signoff`` from an empty build folder with the
+table-hold mend, which gives releases 2.0 and 2.1 (``runs/final-18.rst``).
+It started at commit ``38dea3e``, and its checkout was moved to commit
+``5803a54`` before any changed file was read. Its sign-off runs failed the
+design check on a thirteenth bench run, and both configurations were run
+again on its build folder at commit ``47bab99``, as the record explains.

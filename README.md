@@ -10,50 +10,52 @@ and an AHB-Lite slave loads the delay tables, gates and weights. The design is
 specified in `doc/specification.rst` and `doc/interface.rst`, and chip
 integration is described in `doc/integration.rst`.
 
-![Routed block of run final-15, release 1.0](doc/images/routed.png)
+![Routed block of run final-18, release 2.0](doc/images/routed.png)
 
-The picture shows the final database of run final-15 (release 1.0): the macros in grey, the
-four row groups in red, orange, green and blue, the echo buffer in purple, the
+The picture shows the final database of run final-18 (release 2.0): the
+macros in grey, the four row groups in red, orange, green and blue, the echo buffer in purple, the
 table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
 repair and other cells in light grey. It is made by `flow/layout_picture.py`
-(`make picture`). Release 1.1 has the same cells, placement and
+(`make picture`). Release 2.1 has the same cells, placement and
 signal routing, with supply metal and fill added.
 
 ## Status
 
-**Release 1.1** is the hand-off: release 1.0's database with supply metal
+**Release 2.1** is the hand-off: release 2.0's database with supply metal
 and fill added on Metal1 to Metal5 for the kit's metal density rules, as a
 metal-only change (`make density`, section 15 of the specification). It
 is **not signed off**, because Metal2 and Metal3 stay below the kit's
-density minimums over the middle band. Against release 1.0 it raises
-Metal1 to Metal5 from 29.1%, 20.5%, 23.3%, 25.9% and 26.7% to 37.6%,
-31.7%, 27.8%, 40.8% and 35.1%, and brings the 800 µm windows under 25%
-from 67 (lowest 12.1%) to 10 (lowest 21.5%). The views (`make views`) are
-built from release 1.1.
+density minimums over the middle band and one hold buffer's load exceeds
+its limit by 0.6 fF with the added metal. The kit's density deck finds
+Metal1 to Metal5 at 37.7%, 31.7%, 28.0%, 41.2% and 35.5%. The views (`make views`) are built
+from release 2.1.
 
-Run final-17, `make signoff` from an empty build folder on 8 threads
-(`runs/final-17.rst`), built both releases at commit `aaab870`. Release
-1.0's configuration gave **SIGNOFF PASS** again, and every own check
-passed for both releases. Release 1.1's configuration
-(`signoff/beamformer_density.toml`) gave **SIGNOFF OPEN**: 28 checks pass,
-and the placement and drc checks fail only on items that
-`signoff/pending` lists (the density rules, and a `tool:` row for the
-placement check). `make signoff` itself ended with `failed:
-signoff-density`, since its sign-off of release 1.1 was killed for lack
-of memory while a second run of it, started with the placement row added
-(commit `432780b`), ran beside it. That second run is release 1.1's
-sign-off. The kit's extra DRC rule sets found nothing on release 1.1
-(run extra-1, `runs/extra-1.rst`).
+**Release 2.0** is the layout of the RTL with the table-hold mend: a
+table access that meets a firing waits only for the start phase, no
+longer from the accepted `fire_strobe` on (interface description,
+section 4.2). It is **signed off**.
 
-**Release 1.0**, at commit `db4ce7b`, is signed off. Run final-15, `make
-signoff` at that commit from a fresh clone and an empty build folder on 8
-threads (`runs/final-15.rst`), gave **SIGNOFF PASS**, and every own check
-of `make signoff` passed. Run release-3, `signoff run --release` on its
-database (`runs/release-3.rst`), gave SIGNOFF PASS with every release bar.
-Run final-16 repeated it on a replaced machine with every figure equal
-(`runs/final-16.rst`), and run release-4 passed every release bar.
-Release 1.0's stages and scripts are unchanged since, so `make` rebuilds
-its database, and run final-17 signed it off again.
+Run final-18, `make signoff` from an empty build folder on 8 threads
+(`runs/final-18.rst`), built both releases from the mended RTL at commit
+`5803a54`, and every own check of both releases passed. Its own sign-off
+runs failed the design check, because the bench then had thirteen runs
+and sign-off allows twelve. The held-strobe case moved into run `start`
+(commit `47bab99`), and both configurations were run again on the same
+build folder at that commit. Release 2.0's configuration
+(`signoff/beamformer.toml`) gave **SIGNOFF PASS** with 29 checks. Release
+2.1's configuration (`signoff/beamformer_density.toml`) gave **SIGNOFF
+FAIL**: 27 checks pass, placement and drc are open only on rows of
+`signoff/pending`, and electrical fails on the one pin above, whose
+pending rows were added while the run went on (commit `5d76869`). No
+run with those rows was made.
+Commit `47bab99` changes no input of a stage, so the layout is the one
+that `make` builds from it.
+
+Releases 1.0 (commit `db4ce7b`, signed off by run final-15) and 1.1
+(commit `432780b`, run final-17) hold table accesses from an accepted
+`fire_strobe` until the end of the start phase, so the bus waits for as
+long as the sample strobes stay off. Releases 2.0 and 2.1 replace them,
+and `make` at commit `db4ce7b` still rebuilds release 1.0.
 
 Density took four runs. Run density-2 (`runs/density-2.rst`) measured why
 fill alone leaves the lowest windows short: the signal wiring between the
@@ -72,7 +74,8 @@ routing density limit there, and a new route.
 The outline (core 2,437.9 µm × 1,625.4 µm, die 2,472.1 µm × 1,648.1 µm,
 width 1.5 times the height) is derived in section 13.3 of the specification
 and held by the locked limits. The RTL was frozen at commit `ba895fa` and
-changed once since, at commit `9ad1c2d`, for the netlist-against-RTL check.
+changed twice since, at commit `9ad1c2d` for the netlist-against-RTL check
+and at commit `38dea3e` for the table-hold mend.
 The inner SRAM rows stand 60 µm back from the core's side edges, so each
 outer row's channel opens at both ends, and the echo SRAMs' input registers
 stand against their pins (run groute-5, `runs/groute-5.rst`). The eco stage
@@ -81,34 +84,34 @@ the sign-off run use 8 threads, make's default, since the detailed router's
 result depends on the thread count.
 
 The targets of the specification against the measured results are listed
-below, for release 1.0 (run final-15) and, where the density change moves
-them, for release 1.1 (run final-17). Runs are recorded in
-`runs/runs.rst`, and sign-off's figures in `runs/signoff.csv`.
+below for release 2.0 and, where the density change moves them, for
+release 2.1, both from run final-18. Runs are recorded in `runs/runs.rst`,
+and sign-off's figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Beam samples per cycle | 1.0 | 1.0 | bench `workload` | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | final-15 | met |
-| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-15 | met |
-| Netlist against RTL | proved or simulated equal | 44,877 of 45,085 compare points proved, the other 208 equal in 20,000 random cycles | final-15 | met |
-| Setup after routing, every corner and mode | no negative slack | 1.0: +0.373 ns; 1.1: +0.250 ns | final-15, final-17 | met |
-| Hold and removal, every corner and mode | no negative slack | 1.0: +0.043 ns; 1.1: +0.056 ns | final-15, final-17 | met |
-| Clock insertion delay, slow corner, routed | under 2.7 ns | 1.0: 2.588 ns max, 2.307 ns mean, skew 0.781 ns; 1.1: 2.685 ns max, 2.366 ns mean, skew 0.835 ns | final-15, final-17, `make clock-report` | met |
-| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | 1.0: echo SRAMs 1.040 to 1.111 ns slow, 0.373 to 0.417 ns fast; table SRAM 1.389 ns slow, 0.514 ns fast. 1.1: echo SRAMs 1.055 to 1.132 ns slow, 0.376 to 0.423 ns fast; table SRAM 1.412 ns slow, 0.521 ns fast | final-15, final-17, `make clock-report` | met |
-| Clock-pin slew, typical corner | at most 150 ps | 1.0: 116.0 ps at most; 1.1: 133.2 ps at most | final-15, final-17 | met |
-| Slew and capacitance limits | none over | none over, every corner and mode, both releases | final-15, final-17 | met |
-| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 9 × 1,573 or 1,574 and 1 × 104 flip-flops, pass, both releases | final-15, final-17, `make scan-shift` | met |
-| Four-state reset simulation | no control output unknown after reset | pass | synthesized netlist, `make reset-check` | met |
-| Die area and aspect | at most 4,074,300 µm², width 1.49 to 1.51 × height | 4,074,252 µm², 1.5000 | final-15 | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | final-18 | met |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-18 | met |
+| Netlist against RTL | proved or simulated equal | 44,877 of 45,085 compare points proved, the other 208 equal in 20,000 random cycles | final-18 | met |
+| Setup after routing, every corner and mode | no negative slack | 2.0: +0.493 ns; 2.1: +0.299 ns | final-18 | met |
+| Hold and removal, every corner and mode | no negative slack | 2.0: +0.060 ns; 2.1: +0.051 ns | final-18 | met |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.0: 2.585 ns max, 2.301 ns mean, skew 0.814 ns; 2.1: 2.646 ns max, 2.357 ns mean, skew 0.831 ns | final-18, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | 2.0: echo SRAMs 1.061 to 1.102 ns slow, 0.382 to 0.406 ns fast; table SRAM 1.371 ns slow, 0.502 ns fast. 2.1: echo SRAMs 1.074 to 1.126 ns slow, 0.383 to 0.413 ns fast; table SRAM 1.389 ns slow, 0.505 ns fast | final-18, `make clock-report` | met |
+| Clock-pin slew, typical corner | at most 150 ps | 2.0: 114.4 ps at most; 2.1: 117.0 ps at most | final-18 | met |
+| Slew and capacitance limits | none over | none over, every corner and mode, both releases | final-18 | met |
+| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 8 × 1,574, 1 × 1,573 and 1 × 104 flip-flops, pass, both releases | final-18, `make scan-shift` | met |
+| Four-state reset simulation | no control output unknown after reset | pass | final-18, `make reset-check` | met |
+| Die area and aspect | at most 4,074,300 µm², width 1.49 to 1.51 × height | 4,074,252 µm², 1.5000 | final-18 | met |
 | Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
-| Routing and antennas | no router violation, no antenna violation | 0 and 0, in the flow's router and at sign-off | final-15 | met |
-| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated, TopMetal2 the chip's | as stated, no TopMetal2 shape, fill included | final-15 | met |
-| Static IR drop per rail, full load | under 3% | 1.0: VDD 0.16% (1.91 mV), VSS 0.16% (1.90 mV), 197.8 mW; 1.1: VDD 0.14% (1.63 mV), VSS 0.14% (1.69 mV), 199.8 mW | final-15, final-17 | met |
-| DRC | no marker | 0 markers of the kit's main rules in both releases; 0 of its extra rule sets on release 1.1 | final-15, final-17, extra-1 | met but for density (next row) |
-| LVS | every pin on its net | pass, both releases | final-15, final-17 | met |
-| Idle standard-cell power | at most 15% of full load | 1.0: 6.5% (14.12 of 216.29 mW); 1.1: 6.6% (14.47 of 218.89 mW), `make power-idle` | final-15, final-17 | met |
-| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 1.0: 29.1%, 20.5%, 23.3%, 25.9%, 26.7%; 67 windows below 25%, lowest 12.1% (Metal2). 1.1: 37.6%, 31.7%, 27.8%, 40.8%, 35.1%; 10 windows below 25% (3 of Metal2, 7 of Metal3), lowest 21.5% (Metal2) | density-1, final-17 | missed on Metal2 and Metal3 (pending rows) |
-| Cell count | about 32,000 (requirement's estimate) | 65,075 logic cells | final-15 | missed, planned size corrected to the measurement |
+| Routing and antennas | no router violation, no antenna violation | 0 and 0, in the flow's router and at sign-off | final-18 | met |
+| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated, TopMetal2 the chip's | as stated, no TopMetal2 shape, fill included | final-18 | met |
+| Static IR drop per rail, full load | under 3% | 2.0: VDD 0.118% (1.41 mV), VSS 0.117% (1.40 mV), 198.4 mW; 2.1: VDD 0.111% (1.33 mV), VSS 0.116% (1.39 mV), 200.3 mW | final-18 | met |
+| DRC | no marker | 0 markers of the kit's main rules in both releases | final-18 | met but for density (next row) |
+| LVS | every pin on its net | pass, both releases | final-18 | met |
+| Idle standard-cell power | at most 15% of full load | 2.0: 6.6% (14.27 of 215.78 mW); 2.1: 6.7% (14.61 of 218.37 mW), `make power-idle` | final-18 | met |
+| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 2.1: 2.1: 37.7%, 31.7%, 28.0%, 41.2%, 35.5%; 10 windows below 25% (4 of Metal2, 6 of Metal3), lowest 21.4% (Metal2) | final-18 | missed on Metal2 and Metal3 (pending rows) |
+| Cell count | about 32,000 (requirement's estimate) | 64,729 logic cells | final-18 | missed, planned size corrected to the measurement |
 
 The SRAM clock lead was closed at the fourth attempt (`runs/lead-4.rst`):
 after chains padded to 0.5 ns (run final-9), 16x buffer chains (runs
@@ -120,41 +123,47 @@ The open items and known weaknesses:
 
 - The cell count is about twice the requirement's estimate (row
   cell_count of `signoff/pending`).
-- Sign-off's full-load power (197.8 mW in all) and the idle test's full
-  load (216.3 mW of standard cells) differ, because sign-off counts every
+- Sign-off's full-load power (198.4 mW in all) and the idle test's full
+  load (215.8 mW of standard cells) differ, because sign-off counts every
   pin's toggles in a gate-level run and the test propagates the RTL run's
   register activity through the logic. The idle ratio is taken within the
   test.
-- Release 1.1 misses the kit's metal density on Metal2 and Metal3 (rows
+- Release 2.1 misses the kit's metal density on Metal2 and Metal3 (rows
   of `signoff/pending` under `beamformer_density:drc`): Metal2 at 31.7%
-  and Metal3 at 27.8% against 35%, and ten 800 µm windows over the middle
-  band below 25%, the lowest at 21.5%. TopMetal2 is at 0% against 25%,
-  as the specification leaves it to the chip (a `tool:` row).
-- Sign-off's placement check fails on release 1.1, since OpenROAD's
+  and Metal3 at 28.0% against 35%, and ten 800 µm windows over the middle
+  band below 25% (four of Metal2 at 21.4% to 24.7%, six of Metal3 at
+  22.2% to 24.8%). TopMetal2 is at 0% against 25%, as the specification
+  leaves it to the chip (a `tool:` row).
+- In release 2.1 the hold buffer `hold24878` drives 300.6 fF against its
+  300 fF limit at the slow corner, because the supply wires add
+  capacitance to its net (rows under `beamformer_density:electrical`). A
+  metal-only change cannot resize it, and the planner can leave the
+  tracks beside nets near their limit free.
+- Sign-off's placement check fails on release 2.1, since OpenROAD's
   `check_placement` flags every cell under a vertical Metal2 supply wire
-  (DPL-0010, 67,803 cells). That rule keeps pins reachable for routing
-  that is still to come, and the change draws the wires after routing,
-  0.76 µm from all other Metal2. It stands as a `tool:` row, with
-  sign-off's frozen placement item and LVS in its place, and no own check
-  was written for it.
-- Hold margin is thin: release 1.0 +0.043 ns at sign-off and +0.013 ns on
-  its own fast-corner view; release 1.1 +0.056 ns at sign-off and +0.027 ns
-  on its views. Release 1.1's views also read only +0.033 ns of setup at
-  the slow corner, from the flow's extraction, against sign-off's
-  +0.250 ns.
+  (DPL-0010). That rule keeps pins reachable for routing that is still to
+  come, and the change draws the wires after routing, 0.76 µm from all
+  other Metal2. It stands as a `tool:` row, with sign-off's frozen
+  placement item and LVS in its place, and no own check was written for
+  it.
+- Hold margin is thin: release 2.0 +0.060 ns at sign-off and +0.038 ns on
+  its own fast-corner view; release 2.1 +0.051 ns at sign-off and +0.030 ns
+  on its views. Release 2.1's views read +0.222 ns of setup at the slow
+  corner, from the flow's extraction.
 - The kit's extra DRC rule sets ran once, on release 1.1 (run extra-1),
-  and found nothing. `make signoff` leaves them out
-  (`decks.extra_rules = false` in `signoff/beamformer.toml`), as a release
-  run does over 10,000 cells. The SRAMs are black boxes to DRC and LVS.
+  and found nothing. They were not run on releases 2.0 and 2.1. `make
+  signoff` leaves them out (`decks.extra_rules = false` in
+  `signoff/beamformer.toml`), as a release run does over 10,000 cells. The
+  SRAMs are black boxes to DRC and LVS.
 - Floating fill is not extracted (OpenRCX reads no fill). Drawn as
   grounded metal, which bounds its effect from above, it moved release
   1.1's worst setup slack by −0.015 ns and its hold slack by under 1 ps, an
-  estimate (`runs/final-17.rst`).
-- The strict antenna deck, which signoff does not run, marks two nets of
-  the GDS of runs final-15 and final-16 at cumulative ratios of 205.9 and
-  201.6 against the limit of 200 (an echo SRAM 5 input and one
-  standard-cell gate), below the 220 that may stand (`runs/final-16.rst`).
-  It was not run on release 1.1, whose signal wiring is release 1.0's.
+  estimate (`runs/final-17.rst`). The bound was not taken on release 2.1.
+- The strict antenna deck, which signoff does not run, marked two nets of
+  release 1.0 at cumulative ratios of 205.9 and 201.6 against the limit of
+  200, below the 220 that may stand (`runs/final-16.rst`). It was not run
+  on releases 2.0 and 2.1.
+- `make release` (the release bars) was not run on release 2.0.
 - The netlist-against-RTL check compares with `scan_en` low only, and 208
   of its compare points rest on random simulation.
 
@@ -176,23 +185,24 @@ the floorplan check on a bad input, which must fail), and `signoff run
 `ci: N passed, N failed`. A clean-clone run took 16 minutes.
 
 `make signoff` rebuilds every stage from synthesis to GDS, applies the
-density change (`make density`), and for release 1.0 and release 1.1 in
+density change (`make density`), and for release 2.0 and release 2.1 in
 turn builds the hand-off views, runs every own check of a final database
 with its bad-input twin, and runs `signoff run` with `--record` on that
 release's configuration (`signoff/beamformer.toml` on `build/beamformer/`,
 `signoff/beamformer_density.toml` on `build/beamformer/density/`). The
-checks that do not read a final database run once. Release 1.0's
-sign-off runs while the density change is built. It took three and a
-half hours in run final-17 and runs outside CI. `make release` applies the release bars
-(`signoff run --release`) to release 1.0's database, at the same thread
+checks that do not read a final database run once. Release 2.0's
+sign-off runs while the density change is built. It took five hours and
+three quarters in run final-18, with the machine shared, and runs outside
+CI. `make release` applies the release bars (`signoff run --release`) to
+release 2.0's database, at the same thread
 count, with its reports in `build/beamformer/signoff_release/`. The stages
 are `synth`, `floorplan`, `global-place`, `place`, `scan`, `cts`, `route`,
 `eco`, `finish`, `gds` and `density`; each saves its database in
 `build/beamformer/` (another folder with `BUILD=`), the last in
 `build/beamformer/density/`, and runs again only when the content of its
-inputs changes. `make views` writes the hand-off views of release 1.1 to
+inputs changes. `make views` writes the hand-off views of release 2.1 to
 `build/beamformer/density/views/`, and `make views FINAL=build/beamformer`
-those of release 1.0 to `build/beamformer/views/`: GDS, abstract LEF,
+those of release 2.0 to `build/beamformer/views/`: GDS, abstract LEF,
 Liberty and SPEF for the slow, typical and fast corners, the netlist with
 and without supplies, SDC for the func and shift modes and the scan chain
 description. Each view is loaded as its user will load it
@@ -209,7 +219,7 @@ regenerates the IR-drop feed points in `signoff/beamformer.sources.toml`.
 
 Required tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml` (release 1.0), `signoff/beamformer_density.toml` (release 1.1) and `signoff/beamformer_extra_rules.toml` (a one-off run of the kit's extra DRC rules on release 1.1)
+- `signoff`, the project's sign-off command, configured in `signoff/beamformer.toml` (release 2.0), `signoff/beamformer_density.toml` (release 2.1) and `signoff/beamformer_extra_rules.toml` (a one-off run of the kit's extra DRC rules, run extra-1 on release 1.1)
 - OpenROAD with its Python, and the IHP SG13G2 platform files of OpenROAD-flow-scripts in `$FLOW_HOME`
 - Yosys with `read_slang`, Verilator 5 and Icarus Verilog
 - KLayout with its Python module (`$PYTHON_EXE`) for the layout stream
@@ -241,11 +251,12 @@ The commands are listed below.
 | `tb/run_bench.sh [RUN ...]` | builds `tb/beamformer_tb.sv` on the RTL with Verilator and runs the vectors |
 
 The testbench reads one run's files with `$readmemh` (`+test=RUN`) and checks
-every beam sample, bus response and `irq` window against them. The twelve
-runs are `workload`, `steering`, `ramp`, `start`, `drain`, `core_reset`,
-`bus_reset`, `table_race`, `strobe`, `registers`, `segments` and `gates`, as
-`design.json` lists them. The sign-off checks `bench`, `coverage` and
-`mutants` run all twelve on the RTL, and `gatesim` runs them on the
+every beam sample, bus response and `irq` window against them, and fails
+a transfer that has not completed by its bound. The twelve runs, the
+most that sign-off allows, are `workload`, `steering`, `ramp`, `start`,
+`drain`, `core_reset`, `bus_reset`, `table_race`, `strobe`, `registers`,
+`segments` and `gates`, as `design.json` lists them. The sign-off checks
+`bench`, `coverage` and `mutants` run all twelve on the RTL, and `gatesim` runs them on the
 synthesized and the final netlist from three random starts and from all
 ones (run final-12). `make vectors` and `make vectors-bad` are own checks
 of `make signoff`.
