@@ -27,8 +27,8 @@ metal-only change (`make density`, section 15 of the specification). It
 is **not signed off**, because Metal2 and Metal3 stay below the kit's
 density minimums over the middle band and one hold buffer's load exceeds
 its limit by 0.6 fF with the added metal. The kit's density deck finds
-Metal1 to Metal5 at 37.7%, 31.7%, 28.0%, 41.2% and 35.5%. The views (`make views`) are built
-from release 2.1.
+Metal1 to Metal5 at 37.7%, 31.7%, 28.0%, 41.2% and 35.5%. The views
+(`make views`) are built from release 2.1.
 
 **Release 2.0** is the layout of the RTL with the table-hold mend: a
 table access that meets a firing waits only for the start phase, no
@@ -47,9 +47,8 @@ build folder at that commit. Release 2.0's configuration
 FAIL**: 27 checks pass, placement and drc are open only on rows of
 `signoff/pending`, and electrical fails on the one pin above, whose
 pending rows were added while the run went on (commit `5d76869`). No
-run with those rows was made.
-Commit `47bab99` changes no input of a stage, so the layout is the one
-that `make` builds from it.
+input of a stage changed between commits `5803a54` and `47bab99`, so the
+layout is the one that `make` builds at either.
 
 Releases 1.0 (commit `db4ce7b`, signed off by run final-15) and 1.1
 (commit `432780b`, run final-17) hold table accesses from an accepted
