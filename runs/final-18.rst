@@ -140,8 +140,12 @@ its capacitance limit in both modes at the slow corner:
 The hold buffer is within its limit in release 2.0, and the supply wires
 of the density change add the rest. A metal-only change cannot resize the
 cell, so the two items stand in ``signoff/pending`` (commit ``5d76869``,
-added at 10:36 while the run went on, too late for it). No run with the
-rows was made. The next step is a planner that leaves the tracks beside
+added at 10:36 while the run went on, too late for it). A third run of
+release 2.1's configuration from the second checkout at commit
+``0f65428``, with the rows, started at 11:52. When this record was
+written at 12:45 its checks through LVS had passed, and electrical and
+placement were open on pending rows; drc, routing and ir had not ended,
+and no verdict is recorded. The next step is a planner that leaves the tracks beside
 nets near their limit free. The placement and drc checks are open only on
 rows of ``signoff/pending``: the density rules (Metal1 to Metal5 at
 37.7%, 31.7%, 28.0%, 41.2% and 35.5%, four windows of Metal2 at 21.4% to
@@ -156,7 +160,7 @@ What failed or was left out
   run, and the second was stopped. Both configurations were run again
   at commit ``47bab99`` (above).
 - Release 2.1's sign-off gave SIGNOFF FAIL on the capacitance items,
-  which are now pending rows. No run with them was made.
+  which are now pending rows. The run with them had not ended (above).
 - The placement item of release 2.1 fails (DPL-0010) and stands as a
   ``tool:`` row without an own check in its place.
 - ``make release``, the kit's extra DRC rule sets, the strict antenna

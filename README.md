@@ -46,7 +46,9 @@ build folder at that commit. Release 2.0's configuration
 2.1's configuration (`signoff/beamformer_density.toml`) gave **SIGNOFF
 FAIL**: 27 checks pass, placement and drc are open only on rows of
 `signoff/pending`, and electrical fails on the one pin above, whose
-pending rows were added while the run went on (commit `5d76869`). No
+pending rows were added while the run went on (commit `5d76869`). A
+third run with those rows, at commit `0f65428`, had not ended when this
+was written; its checks through LVS were open or passed. No
 input of a stage changed between commits `5803a54` and `47bab99`, so the
 layout is the one that `make` builds at either.
 
