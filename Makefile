@@ -184,9 +184,13 @@ $(BUILD)/final.gds: $(SIGS)/gds.sig | $(LOGS)
 # ------------------------------------------------------------------
 # A metal-only change on the routed release's database. Supply metal on free
 # tracks of Metal2 to Metal5, tied down to the Metal1 rails, and fill
-# by the kit's filler rules take the place of the release fill. The
-# folder holds the changed layout with the release's netlist.
-DENSITY_INPUTS        = $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v flow/density_plan.py flow/density_eco.py
+# by the kit's filler rules take the place of the release fill. Nets
+# that the added metal could take over a slew or capacitance limit are
+# listed first, and the plan keeps clear of them. The folder holds the
+# changed layout with the release's netlist.
+DENSITY_INPUTS        = $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/synth.v flow/density_plan.py \
+                        flow/density_eco.py flow/density_loads.tcl flow/extract.tcl flow/checked_read.tcl flow/open.tcl \
+                        flow/settings.tcl $(SDC_FUNC) $(RC_FILE) $(LIB_FILES)
 DENSITY_TIMING_INPUTS = $(DENSITY)/final.odb flow/density_timing.tcl flow/extract.tcl flow/checked_read.tcl flow/open.tcl \
                         flow/settings.tcl $(SDC_FUNC) $(RC_FILE) $(RCX_RULES)
 
@@ -197,8 +201,10 @@ density: $(DENSITY)/final.gds $(DENSITY)/final.spef
 $(DENSITY)/final.odb $(DENSITY)/final.def &: $(SIGS)/density.sig | $(LOGS)
 	mkdir -p $(DENSITY)/reports
 	cp $(BUILD)/synth.v $(DENSITY)/synth.v
-	openroad -python -exit -no_init flow/density_eco.py export $(BUILD)/final.odb $(DENSITY)/plan_input.json \
-	    2>&1 | tee $(LOGS)/density.log
+	INPUT=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SDC_FUNC) OUTPUT=$(DENSITY)/kept_clear.txt \
+	    $(OPENROAD) flow/density_loads.tcl 2>&1 | tee $(LOGS)/density.log
+	openroad -python -exit -no_init flow/density_eco.py export $(BUILD)/final.odb $(DENSITY)/kept_clear.txt \
+	    $(DENSITY)/plan_input.json 2>&1 | tee -a $(LOGS)/density.log
 	$(PYTHON_EXE) flow/density_plan.py $(BUILD)/final.gds $(DENSITY)/plan_input.json $(DENSITY)/plan.json \
 	    2>&1 | tee -a $(LOGS)/density.log
 	openroad -python -exit -no_init flow/density_eco.py apply $(BUILD)/final.odb $(DENSITY)/plan.json $(DENSITY)/final.odb \

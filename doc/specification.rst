@@ -775,6 +775,10 @@ Supply wires        0.2 µm wide on the routing tracks of Metal2 to Metal5
                     across at 0.42 µm), at least 1.0 µm long
 Clearance           0.76 µm (one free track) from all other metal, 1.0 µm
                     beyond the SRAM boxes, and inside the core
+Kept-clear nets     no supply wire or fill within 2.0 µm of a wire or via
+                    of a net that breaks a slew or capacitance limit at
+                    the slow corner once its wire capacitance is raised
+                    by half, on every layer
 Nets                one net for each pair of tracks, VDD and VSS in turn, or
                     the other net where only that one can be tied
 Joins               on Metal2 and Metal4, the space between the two wires
@@ -797,6 +801,11 @@ at least 1.0 µm and 0.42 µm of space (MnFil.a1, MnFil.b, MFil.c), as the
 kit's own filler draws it. The supply wires keep one free track from
 signal wires because a supply wire on the next track added 47% to the
 nets' capacitance and 1.15 ns to the worst setup path (run density-3).
+Even one track away, the added metal can take a driver that repair left
+close to its limit over it, and a metal-only change cannot resize the
+driver. The routed release is therefore timed with every wire and
+coupling capacitance raised by half, and the nets that then break a slew
+or capacitance limit keep all added metal 2.0 µm away.
 A joined pair is over 0.39 µm wide and needs 0.24 µm to the next wire
 (Mn.e). The 0.28 µm gap between tracks of Metal2 and Metal4 allows it,
 and the 0.22 µm gap of Metal3 and Metal5 does not, so pairs on those two

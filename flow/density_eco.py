@@ -20,10 +20,40 @@ def box_um(box, scale):
     return [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale]
 
 
+# Wire and via shapes of the listed nets, in um on any layer. The list is
+# density_loads.tcl's: a net per line, its name first, and comments
+# that start with '#'.
+def net_shapes(block, nets_path, scale):
+    names = []
+    with open(nets_path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                names.append(line.split()[0])
+    shapes = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"{nets_path}: no net {name} in the database")
+        wire = net.getWire()
+        if wire is None:
+            sys.exit(f"{nets_path}: net {name} has no routed wire")
+        before = len(shapes)
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shapes.append(box_um(piece.shape, scale))
+        if len(shapes) == before:
+            sys.exit(f"{nets_path}: net {name} has a wire without shapes")
+    return names, shapes
+
+
 # ------------------------------------------------------------------
-# Supply rails, macros and outline for the planner
+# Supply rails, macros, outline and kept-clear nets for the planner
 # ------------------------------------------------------------------
-def export(database_path, plan_input):
+def export(database_path, nets_path, plan_input):
     database, block = load(database_path)
     scale = block.getDbUnitsPerMicron()
 
@@ -43,10 +73,13 @@ def export(database_path, plan_input):
     if not rails or not macros:
         sys.exit(f"{database_path}: {len(rails)} rails and {len(macros)} macros found")
 
+    names, shapes = net_shapes(block, nets_path, scale)
+
     with open(plan_input, "w") as handle:
         json.dump({"core": box_um(block.getCoreArea(), scale), "die": box_um(block.getDieArea(), scale),
-                   "rails": rails, "macros": macros}, handle)
-    print(f"density_eco: {len(rails)} rails, {len(macros)} macros written to {plan_input}")
+                   "rails": rails, "macros": macros, "kept_clear": {"nets": names, "shapes": shapes}}, handle)
+    print(f"density_eco: {len(rails)} rails, {len(macros)} macros, {len(names)} nets to keep clear "
+          f"({len(shapes)} shapes) written to {plan_input}")
 
 
 # ------------------------------------------------------------------
@@ -99,9 +132,9 @@ def apply(database_path, plan_path, output):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 4 and sys.argv[1] == "export":
-        export(sys.argv[2], sys.argv[3])
+    if len(sys.argv) == 5 and sys.argv[1] == "export":
+        export(sys.argv[2], sys.argv[3], sys.argv[4])
     elif len(sys.argv) == 5 and sys.argv[1] == "apply":
         apply(sys.argv[2], sys.argv[3], sys.argv[4])
     else:
-        sys.exit("usage: density_eco.py export DB PLAN_INPUT | apply DB PLAN OUTPUT")
+        sys.exit("usage: density_eco.py export DB NETS PLAN_INPUT | apply DB PLAN OUTPUT")

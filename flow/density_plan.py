@@ -26,6 +26,13 @@ CLEARANCE = 0.76
 CUT_CLEARANCE = 0.30
 CUT_HALF = 0.095
 MIN_LENGTH = 1.0
+
+# Nets that would break a slew or capacitance limit if the density metal
+# raised their wire capacitance by half (density_loads.tcl) keep supply
+# metal and fill this far from their wires and vias on every layer, so
+# that the change adds almost nothing to the load of their drivers, which
+# it cannot resize.
+KEEP_CLEAR = 2.0
 TIE_PITCH = 10.0
 MACRO_MARGIN = 1.0
 GRID = 0.005
@@ -95,7 +102,11 @@ macros = kdb.Region()
 for macro in floor["macros"]:
     macros.insert(box(*macro))
 macros.merge()
-log(f"read {gds_path}")
+kept_clear = kdb.Region()
+for shape in floor["kept_clear"]["shapes"]:
+    kept_clear.insert(box(*shape))
+kept_clear.merge()
+log(f"read {gds_path}; {len(floor['kept_clear']['nets'])} nets kept clear")
 
 # ------------------------------------------------------------------
 # Metal and cuts as released, fill aside
@@ -141,6 +152,7 @@ def free_segments(layer, direction, pitch):
     else:
         blocked = metal[layer].sized(um(CLEARANCE), um(CLEARANCE + half))
     blocked += macros.sized(um(MACRO_MARGIN + CLEARANCE + half))
+    blocked += kept_clear.sized(um(KEEP_CLEAR + half))
     inner = core.enlarged(-um(CLEARANCE + half), -um(CLEARANCE + half))
     allowed = kdb.Region(inner) - blocked
 
@@ -403,6 +415,7 @@ def fill_layer(layer):
     obstacles = (metal[layer] + new_metal[layer]).merged().sized(um(FILL_CLEARANCE - half_space))
     if layer != "Metal5":
         obstacles += macros.sized(um(MACRO_MARGIN))
+    obstacles += kept_clear.sized(um(KEEP_CLEAR - half_space))
     rects = []
     x = core.left * dbu
     while x < core.right * dbu:
@@ -449,6 +462,10 @@ for layer, rects in fill.items():
     log(summary[-1])
 if not fill["Metal1"]:
     sys.exit("no fill placed on Metal1")
+
+area = kept_clear.sized(um(KEEP_CLEAR)).merged().area() * dbu * dbu
+summary.append(f"kept clear: {len(floor['kept_clear']['nets'])} nets, {area:.0f} um2 within {KEEP_CLEAR} um of their wires")
+log(summary[-1])
 
 with open(plan_path, "w") as handle:
     json.dump({"wires": wires, "vias": vias, "fill": fill, "summary": summary}, handle)
