@@ -74,7 +74,8 @@ foreach line [split $report "\n"] {
     if {$net eq ""} {
         error "density_loads: $name is on no net"
     }
-    set net_name [get_full_name $net]
+    # The database keeps the escapes that the timer's names drop
+    set net_name [[sta::sta_to_db_net $net] getName]
     incr pins
     if {![dict exists $nets $net_name]} {
         dict set nets $net_name [format "%s limit %s value %s" $name $limit $value]
