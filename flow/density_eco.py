@@ -20,9 +20,9 @@ def box_um(box, scale):
     return [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale]
 
 
-# Wire and via shapes of the listed nets, in um on any layer. The list is
-# density_loads.tcl's: a net per line, its name first, and comments
-# that start with '#'.
+# Wire and via shapes of the listed nets as [layer, x1, y1, x2, y2] in um,
+# a via on both of its metal layers. The list is density_loads.tcl's: a
+# net per line, its name first, and comments that start with '#'.
 def net_shapes(block, nets_path, scale):
     names = []
     with open(nets_path) as handle:
@@ -44,7 +44,14 @@ def net_shapes(block, nets_path, scale):
         piece = odb.dbWirePathShape()
         while paths.getNextPath(path):
             while paths.getNextShape(piece):
-                shapes.append(box_um(piece.shape, scale))
+                shape = piece.shape
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+                else:
+                    layers = [shape.getTechLayer().getName()]
+                for layer in layers:
+                    shapes.append([layer] + box_um(shape, scale))
         if len(shapes) == before:
             sys.exit(f"{nets_path}: net {name} has a wire without shapes")
     return names, shapes

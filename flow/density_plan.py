@@ -29,10 +29,11 @@ MIN_LENGTH = 1.0
 
 # Nets that would break a slew or capacitance limit if the density metal
 # raised their wire capacitance by half (density_loads.tcl) keep supply
-# metal and fill this far from their wires and vias on every layer, so
-# that the change adds almost nothing to the load of their drivers, which
-# it cannot resize.
-KEEP_CLEAR = 2.0
+# metal and fill away from their wires and vias, so that the change adds
+# almost nothing to the load of drivers that it cannot resize. The space
+# shrinks with the number of layers between, and metal three layers away
+# is screened by the two between.
+KEEP_CLEAR = {0: 2.0, 1: 1.0, 2: 0.5}
 TIE_PITCH = 10.0
 MACRO_MARGIN = 1.0
 GRID = 0.005
@@ -102,10 +103,22 @@ macros = kdb.Region()
 for macro in floor["macros"]:
     macros.insert(box(*macro))
 macros.merge()
-kept_clear = kdb.Region()
-for shape in floor["kept_clear"]["shapes"]:
-    kept_clear.insert(box(*shape))
-kept_clear.merge()
+kept_wires = {name: kdb.Region() for name in METAL}
+for layer, *shape in floor["kept_clear"]["shapes"]:
+    kept_wires[layer].insert(box(*shape))
+layer_order = list(METAL)
+
+
+# Area of LAYER kept clear, grown by EXTRA um
+def kept_clear(layer, extra):
+    zone = kdb.Region()
+    for other, wires in kept_wires.items():
+        apart = abs(layer_order.index(other) - layer_order.index(layer))
+        if apart in KEEP_CLEAR and not wires.is_empty():
+            zone += wires.sized(um(KEEP_CLEAR[apart] + extra))
+    return zone.merged()
+
+
 log(f"read {gds_path}; {len(floor['kept_clear']['nets'])} nets kept clear")
 
 # ------------------------------------------------------------------
@@ -152,7 +165,7 @@ def free_segments(layer, direction, pitch):
     else:
         blocked = metal[layer].sized(um(CLEARANCE), um(CLEARANCE + half))
     blocked += macros.sized(um(MACRO_MARGIN + CLEARANCE + half))
-    blocked += kept_clear.sized(um(KEEP_CLEAR + half))
+    blocked += kept_clear(layer, half)
     inner = core.enlarged(-um(CLEARANCE + half), -um(CLEARANCE + half))
     allowed = kdb.Region(inner) - blocked
 
@@ -415,7 +428,7 @@ def fill_layer(layer):
     obstacles = (metal[layer] + new_metal[layer]).merged().sized(um(FILL_CLEARANCE - half_space))
     if layer != "Metal5":
         obstacles += macros.sized(um(MACRO_MARGIN))
-    obstacles += kept_clear.sized(um(KEEP_CLEAR - half_space))
+    obstacles += kept_clear(layer, -half_space)
     rects = []
     x = core.left * dbu
     while x < core.right * dbu:
@@ -463,9 +476,10 @@ for layer, rects in fill.items():
 if not fill["Metal1"]:
     sys.exit("no fill placed on Metal1")
 
-area = kept_clear.sized(um(KEEP_CLEAR)).merged().area() * dbu * dbu
-summary.append(f"kept clear: {len(floor['kept_clear']['nets'])} nets, {area:.0f} um2 within {KEEP_CLEAR} um of their wires")
-log(summary[-1])
+for layer in METAL:
+    area = kept_clear(layer, 0.0).area() * dbu * dbu
+    summary.append(f"{layer}: {area:.0f} um2 kept clear around {len(floor['kept_clear']['nets'])} nets")
+    log(summary[-1])
 
 with open(plan_path, "w") as handle:
     json.dump({"wires": wires, "vias": vias, "fill": fill, "summary": summary}, handle)
