@@ -18,8 +18,8 @@ TopMetal2 is left to the chip. Function, ports and registers are given in the
 specification and the interface description. The hand-off is release 2.1,
 release 2.0's layout with supply metal and fill added on Metal1 to Metal5
 for the kit's density rules (specification, section 15). Unless stated
-otherwise, the figures below are release 2.1's, from run final-18, the
-clean rebuild at commit ``5803a54``. The pin positions and the chip straps
+otherwise, the figures below are release 2.1's, from run final-19, the
+clean rebuild at commit ``2ac7c12``. The pin positions and the chip straps
 are set by the flow's settings and have not changed since run final-9.
 
 2 Views
@@ -83,12 +83,12 @@ listed below.
 =====  =================  ===========  ==========
 Mode   Corner             Setup (ns)   Hold (ns)
 =====  =================  ===========  ==========
-func   slow_1p08V_125C    +0.222       +0.166
-func   typ_1p20V_25C      +1.866       +0.100
-func   fast_1p32V_m40C    +2.683       +0.030
-shift  slow_1p08V_125C    +23.819      +0.166
-shift  typ_1p20V_25C      +25.740      +0.100
-shift  fast_1p32V_m40C    +26.809      +0.030
+func   slow_1p08V_125C    +0.275       +0.165
+func   typ_1p20V_25C      +1.876       +0.107
+func   fast_1p32V_m40C    +2.689       +0.033
+shift  slow_1p08V_125C    +23.834      +0.165
+shift  typ_1p20V_25C      +25.750      +0.107
+shift  fast_1p32V_m40C    +26.815      +0.033
 =====  =================  ===========  ==========
 
 3 Pins
@@ -179,12 +179,12 @@ feed points.
 =====  ======================  =================
 Rail   Block drop, sign-off    Left for the chip
 =====  ======================  =================
-VDD    0.11% (1.33 mV)         2.89%
+VDD    0.11% (1.36 mV)         2.89%
 VSS    0.12% (1.39 mV)         2.88%
 =====  ======================  =================
 
-The sign-off analysis of run final-18 takes the power of the full-load
-window of the workload run (200.32 mW at the typical corner), so the chip
+The sign-off analysis of run final-19 takes the power of the full-load
+window of the workload run (200.19 mW at the typical corner), so the chip
 can budget its grid against these figures.
 
 5 Clocks
@@ -205,15 +205,15 @@ set in the specification, section 11, so that the block balances with the
 deserializer and detector. The insertion delay from each clock pin to the
 flip-flops is listed below. It is the mean of early and late arrival with the
 corner's Liberty views and SPEF, measured by ``flow/clock_report.tcl`` on the
-release 2.1 database of run final-18 (for the typical corner, with the
+release 2.1 database of run final-19 (for the typical corner, with the
 typical views and SPEF read in place of the slow ones, outside ``make``).
 
 =================  =====  ==========  ===========  ==========  ===============
 Corner             Clock  Min (ns)    Mean (ns)    Max (ns)    SRAM pins (ns)
 =================  =====  ==========  ===========  ==========  ===============
-slow_1p08V_125C    clk    1.815       2.357        2.646       0.968 to 1.284
-typ_1p20V_25C      clk    1.149       1.489        1.720       0.666 to 0.861
-fast_1p32V_m40C    clk    0.766       0.992        1.194       0.487 to 0.609
+slow_1p08V_125C    clk    1.810       2.353        2.643       0.965 to 1.281
+typ_1p20V_25C      clk    1.146       1.487        1.717       0.663 to 0.859
+fast_1p32V_m40C    clk    0.765       0.990        1.193       0.485 to 0.608
 slow_1p08V_125C    hclk   0.539       0.546        0.558
 typ_1p20V_25C      hclk   0.333       0.338        0.345
 fast_1p32V_m40C    hclk   0.215       0.221        0.226
@@ -335,15 +335,15 @@ the chip:
 - Metal density where the block falls short of it. Release 2.1 carries
   supply metal on free tracks of Metal2 to Metal5 and fill by the kit's
   filler rules on Metal1 to Metal5 (section 15 of the specification). On
-  run final-18's GDS the kit's density deck finds Metal1 to Metal5 at
-  37.7%, 31.7%, 28.0%, 41.2% and 35.5%, so Metal2 and Metal3 are below the
-  global minimum of 35%, and ten windows of 800 µm below the local minimum
-  of 25%, all over the middle band: four of Metal2 at 21.4% to 24.7% and
-  six of Metal3 at 22.2% to 24.8%. No maximum is
-  exceeded. The kit allows no waiver and the chip's fill cannot reach
-  inside the block, so the chip must take these windows into its own
-  density check, or the block must be routed again with room for metal
-  over the middle band.
+  run final-19's GDS the kit's density deck finds Metal1 to Metal5 at
+  37.6%, 31.4%, 27.8%, 39.8% and 35.2%, so Metal2 and Metal3 are below
+  the global minimum of 35%, and fifteen windows of 800 µm below the
+  local minimum of 25%, all over the middle band: six of Metal2 from
+  20.9%, eight of Metal3 from 21.8% and one of Metal5 at 24.6%. No
+  maximum is exceeded. The kit allows no waiver and the chip's fill
+  cannot reach inside the block, so the chip must take these windows into
+  its own density check, or the block must be routed again with room for
+  metal over the middle band.
 - The kit's extra DRC rule sets, which the block's sign-off leaves out.
   They were run once on release 1.1 (run extra-1) and found no marker,
   and not on release 2.1.

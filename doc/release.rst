@@ -61,40 +61,35 @@ Release 2.0 is the layout of the RTL with the table-hold mend (commit
 ``38dea3e``): a table access that meets a firing waits only during the
 start phase (interface description, section 4.2). Release 2.1 is release
 2.0's database with supply metal and fill added on Metal1 to Metal5 for
-the kit's metal density rules (specification, section 15). Cells, nets,
-placement, clock tree, pins, outline and TopMetal1 are release 2.0's,
-which sign-off's frozen check confirms. Run final-18, ``make signoff`` from an empty build folder on 8
-threads, built both releases at commit ``5803a54``, and every own check
-of both passed. Its sign-off runs failed the design check on a
-thirteenth bench run, so the held-strobe case moved into bench run
-``start`` (commit ``47bab99``, no input of a stage changed), and both
-configurations were run again on the run's build folder. Release 2.0's
-configuration gave SIGNOFF PASS with 29 checks, so release 2.0 is signed
-off. Release 2.1's configuration gave SIGNOFF FAIL: placement and drc are
-open only on rows of ``signoff/pending``, and electrical fails on one
-hold buffer's load (below), whose pending rows were added while the run
-went on. Release 2.1 is not signed off.
+the kit's metal density rules (specification, section 15), kept clear of
+the 74 nets that the added metal could take over a slew or capacitance
+limit. Cells, nets, placement, clock tree, pins, outline and TopMetal1 are
+release 2.0's, which sign-off's frozen check confirms. Run final-19 built
+both releases from an empty build folder on 8 threads with the files of
+commit ``2ac7c12``, and every own check of both passes. Release 2.0 is
+signed off. Release 2.1 is not, because it is short of the kit's metal
+density (below).
 
 The figures of the two releases are listed below.
 
 ==============================  ==============================  ==============================
-Item                            Release 2.0 (run final-18)      Release 2.1 (run final-18)
+Item                            Release 2.0 (run final-19)      Release 2.1 (run final-19)
 ==============================  ==============================  ==============================
-Sign-off                        PASS, 29 checks                 FAIL: 27 pass, electrical
-                                                                fails, placement and drc
-                                                                open
+Sign-off                        PASS, 29 checks                 OPEN: 28 pass, placement and
+                                                                drc open on pending rows
 Own checks                      all pass, with their            all pass, with their
                                 bad-input twins                 bad-input twins
-Setup and hold                  +0.493 ns and +0.060 ns         +0.299 ns and +0.051 ns
-SRAM clock lead                 echo SRAMs 1.061 to 1.102 ns    echo SRAMs 1.074 to 1.126 ns
-                                slow and 0.382 to 0.406 ns      slow and 0.383 to 0.413 ns
+Setup and hold                  +0.493 ns and +0.060 ns         +0.353 ns and +0.054 ns
+Slew and capacitance            within every limit              within every limit
+SRAM clock lead                 echo SRAMs 1.061 to 1.102 ns    echo SRAMs 1.072 to 1.123 ns
+                                slow and 0.382 to 0.406 ns      slow and 0.382 to 0.413 ns
                                 fast, inside both windows       fast, inside both windows
-Clock insertion, slow corner    2.585 ns at most                2.646 ns at most
-Static IR drop                  0.12% on each rail, 198.4 mW    0.12% on each rail, 200.3 mW
+Clock insertion, slow corner    2.585 ns at most                2.643 ns at most
+Static IR drop                  0.12% on each rail, 198.4 mW    0.12% on each rail, 200.2 mW
 DRC, kit's main rules           0 markers                       0 markers
-Metal1 to Metal5 density        not measured                    37.7%, 31.7%, 28.0%, 41.2%,
-                                                                35.5%
-800 µm windows under 25%        not measured                    10, lowest 21.4%
+Metal1 to Metal5 density        not measured                    37.6%, 31.4%, 27.8%, 39.8%,
+                                                                35.2%
+800 µm windows under 25%        not measured                    15, lowest 20.9%
 ==============================  ==============================  ==============================
 
 Releases 1.0 (commit ``db4ce7b``, run final-15, signed off) and 1.1
@@ -108,18 +103,20 @@ long as the sample strobes stay off. Releases 2.0 and 2.1 replace them.
 The following are known and left open:
 
 - The logic-cell count (64,729) is about twice the requirement's estimate.
-- Release 2.1 is short of the kit's metal density: Metal2 at 31.7% and
-  Metal3 at 28.0% against 35%, and ten 800 µm windows over the middle
-  band below 25% (four of Metal2 at 21.4% to 24.7%, six of Metal3 at
-  22.2% to 24.8%). Supply metal on the tracks next to signal wires would
-  close it and costs 1.15 ns of setup (run density-3, on release 1.0). Closing it needs a layout-level
-  change, such as Metal2 and Metal3 supply straps over the middle band
-  from the floorplan stage or a routing density limit there, and a new
-  route.
-- In release 2.1 the hold buffer ``hold24878`` drives 300.6 fF against
-  its 300 fF limit at the slow corner, because the supply wires add
-  capacitance to its net. A metal-only change cannot resize it. The
-  planner can leave the tracks beside nets near their limit free.
+- Release 2.1 is short of the kit's metal density: Metal2 at 31.4% and
+  Metal3 at 27.8% against 35%, and fifteen 800 µm windows below 25% (six
+  of Metal2 from 20.9%, eight of Metal3 from 21.8% and one of Metal5 at
+  24.6%), all over the middle band.
+  Supply metal on the tracks next to signal wires would close Metal2 and
+  Metal3 and costs 1.15 ns of setup (run density-3, on release 1.0).
+  Closing it needs a layout-level change, such as Metal2 and Metal3
+  supply straps over the middle band from the floorplan stage or a
+  routing density limit there, and a new route.
+- The density change keeps its metal clear of the nets that a wire
+  capacitance raised by half would take over a slew or capacitance limit.
+  Smaller nets grew by up to half their capacitance plus 23 fF without
+  it, so a small net near a low limit is not covered by that rule, and
+  release 2.1 rests on sign-off's electrical check, which passes.
 - TopMetal2 is at 0% against the kit's 25%, as the specification leaves
   that layer to the chip.
 - Sign-off's placement check flags the cells under the vertical Metal2
@@ -138,8 +135,8 @@ The following are known and left open:
   45,085 compare points rest on random simulation.
 - Four mutants survive (the table SRAM's read enable, a slice's hold-flag
   reset and restart term, and the AHB address holding register's load).
-- Hold margin is thin: +0.060 ns at sign-off in release 2.0 and +0.051 ns in
-  release 2.1, and +0.030 ns on the hand-off views' fast corner.
+- Hold margin is thin: +0.060 ns at sign-off in release 2.0 and +0.054 ns
+  in release 2.1, and +0.033 ns on the hand-off views' fast corner.
 - Floating fill is not extracted. Its bound as grounded metal (run
   final-17, on release 1.1) was not taken again.
 - Power is taken from a gate-level run without cell delays, so glitch

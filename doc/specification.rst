@@ -778,7 +778,8 @@ Clearance           0.76 µm (one free track) from all other metal, 1.0 µm
 Kept-clear nets     no supply wire or fill within 2.0 µm of a wire or via
                     of a net that breaks a slew or capacitance limit at
                     the slow corner once its wire capacitance is raised
-                    by half, on every layer
+                    by half, on the same layer, 1.0 µm one layer above
+                    or below, 0.5 µm two layers away
 Nets                one net for each pair of tracks, VDD and VSS in turn, or
                     the other net where only that one can be tied
 Joins               on Metal2 and Metal4, the space between the two wires
@@ -805,7 +806,12 @@ Even one track away, the added metal can take a driver that repair left
 close to its limit over it, and a metal-only change cannot resize the
 driver. The routed release is therefore timed with every wire and
 coupling capacitance raised by half, and the nets that then break a slew
-or capacitance limit keep all added metal 2.0 µm away.
+or capacitance limit keep the added metal away. The space shrinks with
+the layers between, because 2.0 µm on every layer took Metal5 from 35.5%
+to 35.0% of the die, and metal two layers away adds little. The
+kept-clear nets then grew by 3.4% at most, against 11.6% without, and one
+Metal5 window over the middle band fell from 25.1% to 24.6% (run
+final-19).
 A joined pair is over 0.39 µm wide and needs 0.24 µm to the next wire
 (Mn.e). The 0.28 µm gap between tracks of Metal2 and Metal4 allows it,
 and the 0.22 µm gap of Metal3 and Metal5 does not, so pairs on those two

@@ -145,8 +145,10 @@ release 2.1's configuration from the second checkout at commit
 ``0f65428``, with the rows, started at 11:52. When this record was
 written at 12:45 its checks through LVS had passed, and electrical and
 placement were open on pending rows; drc, routing and ir had not ended,
-and no verdict is recorded. The next step is a planner that leaves the tracks beside
-nets near their limit free. The placement and drc checks are open only on
+and no verdict is recorded. The machine was replaced after that
+session and the run's output was lost, so it has none. The next step is
+a planner that leaves the tracks beside nets near their limit free (run
+final-19). The placement and drc checks are open only on
 rows of ``signoff/pending``: the density rules (Metal1 to Metal5 at
 37.7%, 31.7%, 28.0%, 41.2% and 35.5%, four windows of Metal2 at 21.4% to
 24.7% and six of Metal3 at 22.2% to 24.8%), TopMetal2 (a ``tool:`` row)

@@ -89,6 +89,7 @@ density-3c  ec8dacd   density      +0.250    .          +0.056    .         .   
 density-4   96adccb   density      .         .          .         .         0    joins on Metal2 and Metal4 only, 10 low
 final-17    aaab870   density      +0.250    .          +0.056    0         0    1.0 PASS, 1.1 OPEN (density)
 final-18    5803a54   density      +0.493    .          +0.060    0         0    2.0 PASS, 2.1 FAIL (one pin, density)
+final-19    2ac7c12   density      +0.493    .          +0.060    0         0    2.0 PASS, 2.1 OPEN (density)
 extra-1     96adccb   density      .         .          .         .         0    kit's extra DRC rules on release 1.1
 ==========  ========  ===========  ========  =========  ========  ========  ===  ==========================
 
@@ -228,3 +229,10 @@ It started at commit ``38dea3e``, and its checkout was moved to commit
 ``5803a54`` before any changed file was read. Its sign-off runs failed the
 design check on a thirteenth bench run, and both configurations were run
 again on its build folder at commit ``47bab99``, as the record explains.
+The third sign-off of release 2.1 left no verdict, since the machine was
+replaced after that session and its output was lost. Run final-19 builds both releases again from
+an empty build folder, with the density change kept clear of the nets
+that it could take over a slew or capacitance limit
+(``runs/final-19.rst``). It started at commit ``209c48b``, and its
+checkout was moved to commits ``f0abe7a``, ``ae72642``, ``ab687d9`` and
+``2ac7c12`` as the record explains.

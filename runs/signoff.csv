@@ -31,11 +31,11 @@ beamformer_density,die_area_um2,4.07425e+06
 beamformer_density,die_aspect,1.5
 beamformer_density,excepted_endpoints,342
 beamformer_density,exceptions,14
-beamformer_density,hold_slack_ns,0.051251
+beamformer_density,hold_slack_ns,0.054437
 beamformer_density,max_delays_ns,47.52
 beamformer_density,period_ns,7.52
-beamformer_density,power_mw,200.315
-beamformer_density,setup_slack_ns,0.299422
+beamformer_density,power_mw,200.193
+beamformer_density,setup_slack_ns,0.352714
 beamformer_density,synth_cells,64754
 beamformer_density,timed_endpoints,61239
 beamformer_density,wire_length_um,6.54176e+06

@@ -10,9 +10,9 @@ and an AHB-Lite slave loads the delay tables, gates and weights. The design is
 specified in `doc/specification.rst` and `doc/interface.rst`, and chip
 integration is described in `doc/integration.rst`.
 
-![Routed block of run final-18, release 2.0](doc/images/routed.png)
+![Routed block of run final-19, release 2.0](doc/images/routed.png)
 
-The picture shows the final database of run final-18 (release 2.0): the
+The picture shows the final database of run final-19 (release 2.0): the
 macros in grey, the four row groups in red, orange, green and blue, the echo buffer in purple, the
 table in magenta, the frame sequencer in cyan, the AHB side in brown and clock,
 repair and other cells in light grey. It is made by `flow/layout_picture.py`
@@ -23,52 +23,38 @@ signal routing, with supply metal and fill added.
 
 **Release 2.1** is the hand-off: release 2.0's database with supply metal
 and fill added on Metal1 to Metal5 for the kit's metal density rules, as a
-metal-only change (`make density`, section 15 of the specification). It
-is **not signed off**, because Metal2 and Metal3 stay below the kit's
-density minimums over the middle band and one hold buffer's load exceeds
-its limit by 0.6 fF with the added metal. The kit's density deck finds
-Metal1 to Metal5 at 37.7%, 31.7%, 28.0%, 41.2% and 35.5%. The views
-(`make views`) are built from release 2.1.
+metal-only change (`make density`, section 15 of the specification). The
+added metal keeps clear of the 74 nets that it could take over a slew or
+capacitance limit, and every pin is within its limits. Release 2.1 is
+**not signed off**, because Metal2, Metal3 and one Metal5 window stay below
+the kit's density minimums over the middle band. The views (`make views`)
+are built from release 2.1. Its configuration
+(`signoff/beamformer_density.toml`) gives **SIGNOFF OPEN** in run
+final-19: 28 checks pass, and placement and drc are open only on rows of
+`signoff/pending`.
 
-**Release 2.0** is the layout of the RTL with the table-hold mend: a
-table access that meets a firing waits only for the start phase, no
-longer from the accepted `fire_strobe` on (interface description,
-section 4.2). It is **signed off**.
+**Release 2.0** is the routed layout of the RTL with the table-hold mend:
+a table access that meets a firing waits only for the start phase
+(interface description, section 4.2). It is **signed off**: its
+configuration (`signoff/beamformer.toml`) gives **SIGNOFF PASS** with 29
+checks in run final-19.
 
-Run final-18, `make signoff` from an empty build folder on 8 threads
-(`runs/final-18.rst`), built both releases from the mended RTL at commit
-`5803a54`, and every own check of both releases passed. Its own sign-off
-runs failed the design check, because the bench then had thirteen runs
-and sign-off allows twelve. The held-strobe case moved into run `start`
-(commit `47bab99`), and both configurations were run again on the same
-build folder at that commit. Release 2.0's configuration
-(`signoff/beamformer.toml`) gave **SIGNOFF PASS** with 29 checks. Release
-2.1's configuration (`signoff/beamformer_density.toml`) gave **SIGNOFF
-FAIL**: 27 checks pass, placement and drc are open only on rows of
-`signoff/pending`, and electrical fails on the one pin above, whose
-pending rows were added while the run went on (commit `5d76869`). A
-third run with those rows, at commit `0f65428`, had not ended when this
-was written; its checks through LVS were open or passed. No
-input of a stage changed between commits `5803a54` and `47bab99`, so the
-layout is the one that `make` builds at either.
+Run final-19 (`runs/final-19.rst`) built both releases from an empty
+build folder on 8 threads, with the files of commit `2ac7c12` for every
+stage and check, and every own check of both releases passes. Releases
+1.0 (commit `db4ce7b`, signed off by run final-15) and 1.1 (commit
+`432780b`, run final-17) hold table accesses from an accepted
+`fire_strobe` until the end of the start phase, and `make` at commit
+`db4ce7b` still rebuilds release 1.0. Release 2.1 of run final-18,
+whose density change was not kept clear of any net, is rebuilt by `make
+density` at commit `209c48b`.
 
-Releases 1.0 (commit `db4ce7b`, signed off by run final-15) and 1.1
-(commit `432780b`, run final-17) hold table accesses from an accepted
-`fire_strobe` until the end of the start phase, so the bus waits for as
-long as the sample strobes stay off. Releases 2.0 and 2.1 replace them,
-and `make` at commit `db4ce7b` still rebuilds release 1.0.
-
-Density took four runs. Run density-2 (`runs/density-2.rst`) measured why
-fill alone leaves the lowest windows short: the signal wiring between the
-SRAM banks leaves most free area in gaps too narrow for a filler. Run
-density-3 (`runs/density-3.rst`) tried supply wires on the free tracks in
-three attempts. Beside the signal wires they close density but add 47% to
-the nets' capacitance and leave setup at −1.148 ns, and one track away
-they keep timing and leave Metal2 and Metal3 short. Run density-4
-(`runs/density-4.rst`) found that joined pairs of supply wires broke the
-wide-metal spacing on Metal3 and Metal5 (59,612 DRC markers), and the
-planner now joins Metal2 and Metal4 only, which costs Metal3 and Metal5
-4.4 and 5.9 points. The miss points to a layout-level change: Metal2 and
+Metal2 and Metal3 fall short because the signal wiring between the SRAM
+banks leaves most free area in gaps too narrow for a filler (run
+density-2), and supply wires on the next track, which would close them,
+add 47% to the nets' capacitance and cost 1.15 ns of setup (run
+density-3). Joined pairs of supply wires fit on Metal2 and Metal4 only
+(run density-4). The miss points to a layout-level change: Metal2 and
 Metal3 supply straps over the middle band from the floorplan stage, or a
 routing density limit there, and a new route.
 
@@ -86,33 +72,33 @@ result depends on the thread count.
 
 The targets of the specification against the measured results are listed
 below for release 2.0 and, where the density change moves them, for
-release 2.1, both from run final-18. Runs are recorded in `runs/runs.rst`,
+release 2.1, both from run final-19. Runs are recorded in `runs/runs.rst`,
 and sign-off's figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Beam samples per cycle | 1.0 | 1.0 | bench `workload` | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | final-18 | met |
-| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-18 | met |
-| Netlist against RTL | proved or simulated equal | 44,877 of 45,085 compare points proved, the other 208 equal in 20,000 random cycles | final-18 | met |
-| Setup after routing, every corner and mode | no negative slack | 2.0: +0.493 ns; 2.1: +0.299 ns | final-18 | met |
-| Hold and removal, every corner and mode | no negative slack | 2.0: +0.060 ns; 2.1: +0.051 ns | final-18 | met |
-| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.0: 2.585 ns max, 2.301 ns mean, skew 0.814 ns; 2.1: 2.646 ns max, 2.357 ns mean, skew 0.831 ns | final-18, `make clock-report` | met |
-| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | 2.0: echo SRAMs 1.061 to 1.102 ns slow, 0.382 to 0.406 ns fast; table SRAM 1.371 ns slow, 0.502 ns fast. 2.1: echo SRAMs 1.074 to 1.126 ns slow, 0.383 to 0.413 ns fast; table SRAM 1.389 ns slow, 0.505 ns fast | final-18, `make clock-report` | met |
-| Clock-pin slew, typical corner | at most 150 ps | 2.0: 114.4 ps at most; 2.1: 117.0 ps at most | final-18 | met |
-| Slew and capacitance limits | none over | none over, every corner and mode, both releases | final-18 | met |
-| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 8 × 1,574, 1 × 1,573 and 1 × 104 flip-flops, pass, both releases | final-18, `make scan-shift` | met |
-| Four-state reset simulation | no control output unknown after reset | pass | final-18, `make reset-check` | met |
-| Die area and aspect | at most 4,074,300 µm², width 1.49 to 1.51 × height | 4,074,252 µm², 1.5000 | final-18 | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.1% lines, 98.8% branches; 28 of 30 and 18 of 20 | final-19 | met |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the synthesized and the final netlist | final-19 | met |
+| Netlist against RTL | proved or simulated equal | 44,877 of 45,085 compare points proved, the other 208 equal in 20,000 random cycles | final-19 | met |
+| Setup after routing, every corner and mode | no negative slack | 2.0: +0.493 ns; 2.1: +0.353 ns | final-19 | met |
+| Hold and removal, every corner and mode | no negative slack | 2.0: +0.060 ns; 2.1: +0.054 ns | final-19 | met |
+| Clock insertion delay, slow corner, routed | under 2.7 ns | 2.0: 2.585 ns max, 2.301 ns mean, skew 0.814 ns; 2.1: 2.643 ns max, 2.353 ns mean, skew 0.833 ns | final-19, `make clock-report` | met |
+| SRAM clocks ahead of the flip-flops' mean | 0.84 to 5.13 ns slow, 0.35 to 1.86 ns fast (section 11.1) | 2.0: echo SRAMs 1.061 to 1.102 ns slow, 0.382 to 0.406 ns fast; table SRAM 1.371 ns slow, 0.502 ns fast. 2.1: echo SRAMs 1.072 to 1.123 ns slow, 0.382 to 0.413 ns fast; table SRAM 1.388 ns slow, 0.505 ns fast | final-19, `make clock-report` | met |
+| Clock-pin slew, typical corner | at most 150 ps | 2.0: 114.4 ps at most; 2.1: 116.6 ps at most | final-19 | met |
+| Slew and capacitance limits | none over | none over, every corner and mode, both releases; highest load 293.8 of 300 fF (`hold24878`, 2.1, slow corner) | final-19 | met |
+| Scan shift through every chain of the hand-off netlist | ten chains, each flushed | 8 × 1,574, 1 × 1,573 and 1 × 104 flip-flops, pass, both releases | final-19, `make scan-shift` | met |
+| Four-state reset simulation | no control output unknown after reset | pass | final-19, `make reset-check` | met |
+| Die area and aspect | at most 4,074,300 µm², width 1.49 to 1.51 × height | 4,074,252 µm², 1.5000 | final-19 | met |
 | Starting utilization | 54% | 53.7% entering placement | trial-9, CI | met |
-| Routing and antennas | no router violation, no antenna violation | 0 and 0, in the flow's router and at sign-off | final-18 | met |
-| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated, TopMetal2 the chip's | as stated, no TopMetal2 shape, fill included | final-18 | met |
-| Static IR drop per rail, full load | under 3% | 2.0: VDD 0.118% (1.41 mV), VSS 0.117% (1.40 mV), 198.4 mW; 2.1: VDD 0.111% (1.33 mV), VSS 0.116% (1.39 mV), 200.3 mW | final-18 | met |
-| DRC | no marker | 0 markers of the kit's main rules in both releases | final-18 | met but for density (next row) |
-| LVS | every pin on its net | pass, both releases | final-18 | met |
-| Idle standard-cell power | at most 15% of full load | 2.0: 6.6% (14.27 of 215.78 mW); 2.1: 6.7% (14.61 of 218.37 mW), `make power-idle` | final-18 | met |
-| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 2.1: 2.1: 37.7%, 31.7%, 28.0%, 41.2%, 35.5%; 10 windows below 25% (4 of Metal2, 6 of Metal3), lowest 21.4% (Metal2) | final-18 | missed on Metal2 and Metal3 (pending rows) |
-| Cell count | about 32,000 (requirement's estimate) | 64,729 logic cells | final-18 | missed, planned size corrected to the measurement |
+| Routing and antennas | no router violation, no antenna violation | 0 and 0, in the flow's router and at sign-off | final-19 | met |
+| Signal layers Metal1 to Metal5, grid on Metal5 and TopMetal1 | as stated, TopMetal2 the chip's | as stated, no TopMetal2 shape, fill included | final-19 | met |
+| Static IR drop per rail, full load | under 3% | 2.0: VDD 0.118% (1.41 mV), VSS 0.117% (1.40 mV), 198.4 mW; 2.1: VDD 0.113% (1.36 mV), VSS 0.116% (1.39 mV), 200.2 mW | final-19 | met |
+| DRC | no marker | 0 markers of the kit's main rules in both releases | final-19 | met but for density (next row) |
+| LVS | every pin on its net | pass, both releases | final-19 | met |
+| Idle standard-cell power | at most 15% of full load | 2.0: 6.6% (14.27 of 215.78 mW); 2.1: 6.7% (14.58 of 218.21 mW), `make power-idle` | final-19 | met |
+| Metal density, kit's deck | Metal1 to Metal5 35% to 60%, every 800 µm window of Metal2 to Metal5 at least 25% | 2.1: 37.6%, 31.4%, 27.8%, 39.8%, 35.2%; 15 windows below 25% (6 of Metal2 from 20.9%, 8 of Metal3 from 21.8%, 1 of Metal5 at 24.6%) | final-19 | missed on Metal2, Metal3 and one Metal5 window (pending rows) |
+| Cell count | about 32,000 (requirement's estimate) | 64,729 logic cells | final-19 | missed, planned size corrected to the measurement |
 
 The SRAM clock lead was closed at the fourth attempt (`runs/lead-4.rst`):
 after chains padded to 0.5 ns (run final-9), 16x buffer chains (runs
@@ -129,28 +115,29 @@ The open items and known weaknesses:
   pin's toggles in a gate-level run and the test propagates the RTL run's
   register activity through the logic. The idle ratio is taken within the
   test.
-- Release 2.1 misses the kit's metal density on Metal2 and Metal3 (rows
-  of `signoff/pending` under `beamformer_density:drc`): Metal2 at 31.7%
-  and Metal3 at 28.0% against 35%, and ten 800 µm windows over the middle
-  band below 25% (four of Metal2 at 21.4% to 24.7%, six of Metal3 at
-  22.2% to 24.8%). TopMetal2 is at 0% against 25%, as the specification
-  leaves it to the chip (a `tool:` row).
-- In release 2.1 the hold buffer `hold24878` drives 300.6 fF against its
-  300 fF limit at the slow corner, because the supply wires add
-  capacitance to its net (rows under `beamformer_density:electrical`). A
-  metal-only change cannot resize it, and the planner can leave the
-  tracks beside nets near their limit free.
+- Release 2.1 misses the kit's metal density on Metal2, Metal3 and one
+  Metal5 window (table above, rows of `signoff/pending` under
+  `beamformer_density:drc`). TopMetal2 is at 0% against 25%, as the
+  specification leaves it to the chip (a `tool:` row).
+- The density change keeps its metal clear of the nets that a wire
+  capacitance raised by half would take over a slew or capacitance limit.
+  Without that, no net of 100 fF or more grew by over 51% in run
+  final-19, but smaller nets grew by up to half their capacitance plus
+  23 fF, so a small net near a low limit (an SRAM data output's 64 fF) is
+  not covered by the rule itself. The kept-clear space costs density:
+  the Metal5 window fell from 25.1% to 24.6%, and Metal2 and Metal3 each
+  lost 0.3 points of the die.
 - Sign-off's placement check fails on release 2.1, since OpenROAD's
   `check_placement` flags every cell under a vertical Metal2 supply wire
-  (DPL-0010). That rule keeps pins reachable for routing that is still to
-  come, and the change draws the wires after routing, 0.76 µm from all
-  other Metal2. It stands as a `tool:` row, with sign-off's frozen
-  placement item and LVS in its place, and no own check was written for
-  it.
+  (DPL-0010, 66,668 cells in run final-19). That rule keeps pins
+  reachable for routing that is still to come, and the change draws the
+  wires after routing, 0.76 µm from all other Metal2. It stands as a
+  `tool:` row, with sign-off's frozen placement item and LVS in its
+  place, and no own check was written for it.
 - Hold margin is thin: release 2.0 +0.060 ns at sign-off and +0.038 ns on
-  its own fast-corner view; release 2.1 +0.051 ns at sign-off and +0.030 ns
-  on its views. Release 2.1's views read +0.222 ns of setup at the slow
-  corner, from the flow's extraction.
+  its own fast-corner view; release 2.1 +0.054 ns at sign-off and
+  +0.033 ns on its views. Release 2.1's views read +0.275 ns of setup at
+  the slow corner, from the flow's extraction.
 - The kit's extra DRC rule sets ran once, on release 1.1 (run extra-1),
   and found nothing. They were not run on releases 2.0 and 2.1. `make
   signoff` leaves them out (`decks.extra_rules = false` in
