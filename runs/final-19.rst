@@ -65,7 +65,10 @@ Commit ``ae72642`` takes each name from the database. ``make``'s recipe
 was stopped at 15:52 with release 2.0's sign-off left running, and the
 rest of the recipe (density stage, the own checks of release 2.1 and its
 sign-off) was run by a script with the same commands, after each commit
-below was pulled into the clone.
+below was pulled into the clone. At ``ab687d9`` the sign-off of release
+2.1 was started at 17:39 beside its last four own checks
+(``power-idle-bad``, ``views-bad``, ``scan-shift`` and
+``scan-shift-bad``, all pass), which read no file that it reads.
 
 The loads step listed 74 nets (106 pins over a limit) on release 2.0.
 By the first pin of each, 17 nets break a 300 fF limit, 24 a 600 fF
